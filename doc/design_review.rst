@@ -1,0 +1,72 @@
+.. ======================================================================
+.. design_review.rst    Rochefort-CFR review findings and their fixes
+.. ======================================================================
+
+===========================
+Rochefort-CFR design review
+===========================
+
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. A second review of the plan later found two more
+cases (R10 and R11), and their fixes changed the block framing and the soft
+reset. Each finding is a row of the table below, with its fix and the run or
+check that covers it, named as in the specification, section 12.
+
+====  ====================================  ========  ====================================  ================
+ID    Failing case                          Severity  Fix                                   Covered by
+====  ====================================  ========  ====================================  ================
+R1    The SPI reset was released by a       high      Frame logic reset by ``rst_n`` low    spi, resets
+      synchronizer on ``spi_sclk``, which             or ``spi_cs_n`` high without a
+      runs only within a frame, so the                synchronizer. Write toggle and held
+      first bits of a frame were lost.                data reset by ``rst_n`` only.
+      Raising ``spi_cs_n`` also reset the
+      write toggle, which wrote 0 to
+      address 0 after every write.
+R2    With 2,048 = 4^5 x 2 a digit sum      high      Bank from bit 0 and the five radix-4  model check,
+      leaves one bit out, so points 5 and             digits, radix-2 pass last in the FFT  workload
+      1,029 shared a bank and a word, or              and first in the IFFT, grouping of
+      every radix-2 pair fell in one bank.            every pass specified.
+R3    The first load after a reset read     high      First-block state with a zero         resets, sign-off
+      result and buffer words that were               previous hop, no unload in hop 1,     check
+      never written, and the unknowns                 zero played samples, cleared
+      spread to every later block.                    cross-fade store and a defined
+                                                      zero-magnitude clip.
+R4    A soft reset restarted the buffer     high      Soft reset covers the whole datapath  soft_reset
+      address but not the hop timer, and              with the hop timer and sequencer, is
+      each later block was rotated by the             released synchronously and is held
+      offset.                                         off in test mode.
+R5    The output pads' Liberty capacitance  high      Output pads listed as board-loaded    sign-off check
+      limit (2.1 pF) is far below the 10              pad pins, held to their delay tables
+      pF board load.                                  (up to 15 pF) and timed at 10 pF.
+R6    The mask spread a correction near     medium    Blocks are built from raw hops and    model check,
+      the start of a block to its end,                only points 512 to 1,535 are output,  workload
+      which the next block carried forward            so a wrapped correction is never
+      and played as an echo.                          played or carried. This replaces the
+                                                      first fix, which left points 0 to
+                                                      511 unclipped.
+R7    Eleven iterations with two lanes      medium    Count clamped to NMAX and read back   iterations
+      need 83,080 cycles, more than a hop,            clamped, copied at each load, block
+      and lowering the count in mid-block             ended on greater or equal.
+      past an equality test ran the
+      sequencer on.
+R8    A dropped FIFO word paired the Q of   medium    One FIFO entry holds the I and Q of   drm_slip
+      one frame with the I of the next,               one frame.
+      which inverts the DRM spectrum.
+R9    The pad ring sits 320 um inside the   medium    Die side is the core side plus 720    sign-off check
+      die edge, so a 2,500 um die left                um (2,680 um), derived again after
+      1,860 um for a 1,960 um core.                   synthesis.
+R10   With nothing clipped, a steady tone   high      Each block is built from the          model check,
+      at +10 kHz jumps in phase at the                previous and newest raw hops, its     workload,
+      block edge. The mask smeared the                outer 512 points are tapered, only    iterations
+      jump, point 2,047 came out wrong by             points 512 to 1,567 are clipped and
+      0.9 of the tone, and the next block             points 512 to 1,535 are output with
+      played it, once every hop.                      a 32-sample cross-fade.
+R11   A soft reset cleared the core's copy  medium    The core's toggle synchronizers and   soft_reset
+      of an I2S frame toggle. After an odd            edge-detect flops are kept out of
+      number of frames the core then saw a            the soft reset, and frames reported
+      false frame and took torn data.                 during it are discarded.
+====  ====================================  ========  ====================================  ================

@@ -1,0 +1,793 @@
+.. ======================================================================
+.. plan.rst    Rochefort-CFR specification
+.. ======================================================================
+
+===========================
+Rochefort-CFR specification
+===========================
+
+
+1. Design
+=========
+
+Rochefort-CFR combines the AM program of a medium-wave transmitter with a DRM
+multiplex in the upper adjacent 10 kHz channel, reduces the crest factor of the
+composite by repeated clipping and filtering, and drives the transmitter's
+envelope DAC and phase synthesizer. It is a full chip in IHP SG13G2, packaged in
+a 64-pin QFP. One core clock of 115.2 MHz (8.6806 ns), which is 2,400 times the
+48 kHz audio rate, runs the whole datapath. A composite sample takes 75 core
+cycles (1.536 MS/s), and 1,024 samples form a hop of 76,800 cycles (666.7 us,
+1,500 hops a second).
+
+The chip is one flat level with its pad ring. The units are listed in the table
+below, with the prefix of their modules.
+
+==================  ==========  ==================================================
+Unit                Prefix      Function
+==================  ==========  ==================================================
+Source paths        ``src_``    Two I2S receivers with input FIFOs, AM carrier
+                                level and modulation depth, DRM level,
+                                interpolation by 32, +10 kHz DRM shift, composite
+                                sum
+Block framer        ``frm_``    Load and unload pass, 32-word cross-fade store,
+                                hop buffer addressing, playout and capture
+Transform engine    ``fft_``    Address generation, 4x4 read and write crossbars,
+                                radix-4/2 butterfly, twiddle ROM and three complex
+                                multipliers, block floating point, bank latency
+                                probe
+Clip and mask       ``clip_``   ``CLIP_LANES`` clip lanes (taper, floor and peak)
+                                and the bin mask
+Polar output        ``pol_``    CORDIC to envelope and phase, delay matching,
+                                output serializer, forwarded clock
+Control             ``ctl_``    SPI slave, register file, hop timer, block
+                                sequencer, iteration counters, soft reset
+Library wrappers    ``lib_``    SRAMs, clock gates, clock muxes, synchronizers and
+                                reset synchronizers
+==================  ==========  ==================================================
+
+The top module ``rochefort_chip`` holds the pads and the core
+``rochefort_core``. The parameter ``CLIP_LANES`` of the core sets the number of
+clip lanes, and the iteration budget of section 7 follows from it.
+
+
+1.1 Data flow
+-------------
+
+Each I2S receiver hands complete frames to the core, where they enter a
+four-entry FIFO. Once in 2,400 cycles the source path takes one AM sample and
+one DRM I/Q sample, scales them by the level registers, interpolates both by 32,
+shifts the DRM by +10 kHz and adds the carrier. The result is one 16-bit I/Q
+composite in each slot of 75 cycles.
+
+The framer writes each composite into the outgoing hop buffer, in the word whose
+sample has just been played. At each hop start the load pass builds a
+2,048-point block in one bank set from two raw hops. The previous raw hop forms
+points 0 to 1,023 and the newest raw hop forms points 1,024 to 2,047. In the
+same pass the framer unloads points 512 to 1,535 of the previous block into the
+outgoing hop buffer, cross-fading the first 32 of them.
+
+The sequencer then runs N iterations on the block. An iteration is one clip
+pass, a forward FFT of six passes with the bin mask on its last pass, and an
+inverse FFT of six passes. The clip pass tapers the outer 512 points of the
+block on the first iteration and clips only points 512 to 1,567. A correction
+that the mask spreads around the block therefore lands on points that are never
+output, and no processed point is carried into the next block.
+
+The polar output converts each played sample to envelope and phase, matches
+their delays and sends them as 14-bit words with a forwarded clock of 38.4 MHz.
+A composite made in slot n is played in slot n + 2,560 (192,000 cycles later),
+and its output pair is sent in slot n + 2,562. Slots are counted from the
+datapath reset without wrapping at hop ends.
+
+
+1.2 Hop timer and slot schedule
+-------------------------------
+
+The hop timer in the control unit starts at 0 when the datapath reset is
+released and counts ``hop_cycle`` from 0 to 76,799. The slot is ``hop_cycle``
+divided by 75 (0 to 1,023) and the phase is the remainder (0 to 74).
+``hop_index`` counts hops from 0 and saturates at 3. A take happens at phase 0
+of each slot whose five low bits are 0, which is once in 2,400 cycles and 32
+times a hop. Each slot follows the phase schedule below.
+
+==========  ==============================================================
+Phase       Event
+==========  ==============================================================
+0           Source path starts the composite of the slot (after the take,
+            in a take slot)
+40          Framer reads the sample of the slot from the outgoing hop
+            buffer (play)
+42          Played sample reaches the polar output
+66          Latest phase at which the source path delivers the composite
+70          Framer writes the composite into the word played at phase 40
+            (capture)
+==========  ==============================================================
+
+While ``hop_index`` is below 2 the played sample is forced to 0.
+
+The sequencer runs the same passes in each hop from hop 1 on, in the order of
+the following table. A load pass starts at the first cycle of the hop (slot 0,
+phase 0). The other passes start in the cycle after the previous pass reports
+done, which is the cycle after its last bank write has been captured. After the
+last pass of the N-th iteration the sequencer waits for the next hop start. N is
+the ``ITERATIONS`` register, copied at the start of the load pass.
+
+====================  ==========================  ============================  ==============
+Pass                  Reads                       Writes                        Budget
+====================  ==========================  ============================  ==============
+LOAD                  result set, both hop        other set, both hop buffers,  800
+                      buffers                     cross-fade store
+CLIP                  one set, ``CLIP_LANES``     other set                     2,048/L + 24
+                      points a cycle
+FFT 0 to 4            one set, radix-4 groups     other set                     536 each
+FFT 5 and mask        one set, radix-2 groups     other set                     536
+IFFT 0                one set, radix-2 groups     other set                     536
+IFFT 1 to 5           one set, radix-4 groups     other set                     536 each
+====================  ==========================  ============================  ==============
+
+The budgets are in core cycles, and section 7 derives them.
+
+
+2. Bank map and pass groupings
+==============================
+
+2.1 Memories
+------------
+
+The twelve memories are SRAM macros of the kit, each behind a wrapper, with
+``A_DLY`` tied to 1 and the BIST ports tied off. Their instances are listed
+below.
+
+============================  ==================================  ==============================
+Instances                     Macro                               Holds
+============================  ==================================  ==============================
+``bank_a0`` to ``bank_a3``    RM_IHPSG13_1P_512x32_c2_bm_bist     Bank set A, one block point a
+                                                                  word
+``bank_b0`` to ``bank_b3``    RM_IHPSG13_1P_512x32_c2_bm_bist     Bank set B, one block point a
+                                                                  word
+``hop_in0``, ``hop_in1``      RM_IHPSG13_2P_512x32_c2_bm_bist     Copy of the previous raw hop
+``hop_out0``, ``hop_out1``    RM_IHPSG13_2P_512x32_c2_bm_bist     Outgoing hop and incoming
+                                                                  samples
+============================  ==================================  ==============================
+
+A memory word holds one complex value as ``{I[15:0], Q[15:0]}``, with I in bits
+31 to 16. In the hop buffers, sample index i is held in macro 0 for even i and
+in macro 1 for odd i, at word i >> 1.
+
+
+2.2 Bank map
+------------
+
+A block point has an 11-bit index p. Its bank within a set and its word are::
+
+    bank(p) = (p[0] + p[2:1] + p[4:3] + p[6:5] + p[8:7] + p[10:9]) mod 4
+    word(p) = p[8:0]
+
+The map is a one-to-one mapping of the 2,048 points onto the 4 x 512 words,
+because the four points that share ``p[8:0]`` differ only in ``p[10:9]`` and so
+fall in four different banks. Each pass reads the set ``cur`` and writes the
+other set, after which ``cur`` changes over. The load pass does the same,
+reading the result from ``cur`` and writing the new block into the other set.
+``cur`` is set A after a datapath reset.
+
+2.3 Pass groupings
+------------------
+
+In each cycle a pass reads or writes one group of points, and the points of a
+group always lie in different banks. The radix-4 groups differ only in one
+two-bit digit, which adds 0, 1, 2 and 3 to the bank. The radix-2 groups differ
+in bit 0, which adds 0 or 1, and in bit 10, which adds 0 or 2. The groups of
+each pass are given in the table below.
+
+==========  ==============================  ========================================
+Grouping    Used by                         Points of a group
+==========  ==============================  ========================================
+Radix-4     FFT pass s = 0 to 4, IFFT pass  b + j·span for j = 0 to 3, with span =
+            5 − s                           512 >> 2s (512, 128, 32, 8, 2) and a
+                                            base b for which (b div span) mod 4 = 0
+Radix-2     FFT pass 5, IFFT pass 0, LOAD   {2c, 2c+1, 2c+1024, 2c+1025}, c = 0 to
+            writes, 4-lane CLIP             511
+Pair        2-lane CLIP                     {2c, 2c+1}, c = 0 to 1,023
+Single      1-lane CLIP                     p, p = 0 to 2,047
+Unload      LOAD reads in cycle c           {512+2c, 513+2c}, and for c < 16 also
+                                            {1536+2c, 1537+2c}
+==========  ==============================  ========================================
+
+The unload reads of LOAD cycle c are the radix-2 group 256 + c, or its first
+half. The order of the groups within a pass is free, because no result depends
+on it. A lane of the clip pass carries the point index along with its data. The
+groupings are defined for one, two and four clip lanes only. ``CLIP_LANES`` must
+therefore be 1, 2 or 4.
+
+
+3. Bank access pipelines
+========================
+
+All eight banks have the same pipeline. The read and write latencies are
+therefore constants of the design, and the sequencer does not arbitrate. A pass
+reads only one set and writes only the other, and a single-port bank thus sees
+no read and write in one cycle. A read takes 5 cycles from the address register
+to the butterfly input register, with the stages listed below.
+
+======  ==============================  ============================================
+Edge    Stage                           Register and placement
+======  ==============================  ============================================
+0       Address generated               Address generator, core centre
+1       Address at the bank             Input register within 100 um of the bank's
+                                        pins
+2       Bank captures the address       Macro
+3       Data captured                   Output register within 100 um of the bank's
+                                        pins
+4       Transport                       Register half-way to the core centre
+5       Crossbar to butterfly           Butterfly input register
+======  ==============================  ============================================
+
+A write takes 4 cycles from the butterfly output register to the edge at which
+the bank captures it, as the next table shows.
+
+======  ==============================  ============================================
+Edge    Stage                           Register and placement
+======  ==============================  ============================================
+0       Butterfly result                Butterfly output register
+1       Write crossbar                  Crossbar register, core centre
+2       Transport                       Register half-way to the bank
+3       Data at the bank                Input register within 100 um of the bank's
+                                        pins
+4       Bank captures the data          Macro
+======  ==============================  ============================================
+
+The clip lanes and the framer's load path use the same read and write pipelines.
+The bank's clock-to-output delay at the slow corner is 6.4 ns in the kit's
+Liberty view of the macro, so the capture stage from edge 2 to edge 3 keeps
+about 1.3 ns after 5% derate, 250 ps uncertainty and setup. This stage, not the
+butterfly, sets the clock.
+
+The bank latency probe in the transform engine measures, for each of the eight
+banks, the read latency between edges 0 and 5 and the write latency between
+edges 0 and 4 in core cycles, and counts the cycles in which two lanes address
+one bank. The registers of the interface specification, section 6, report the
+results.
+
+
+4. Arithmetic
+=============
+
+4.1 Notation and formats
+------------------------
+
+Samples and block points are 16-bit two's complement values. The operator ``>>``
+is an arithmetic shift right, which rounds towards minus infinity. Two functions
+are used throughout::
+
+    rnd(x, r) = x                          for r = 0
+    rnd(x, r) = (x + 2^(r-1)) >> r         for r > 0
+    sat16(x)  = x clamped to -32768 .. 32767
+
+All sums and products are exact, without wrapping, unless this section gives a
+width. Each table is generated from its definition below by the reference model,
+and the ROMs of the RTL are generated from the same definitions.
+
+
+4.2 Source path
+---------------
+
+The source path receives the 16-bit samples of the interface specification,
+section 4. One FIFO entry holds one frame, which is a 16-bit AM sample or a
+32-bit ``{I, Q}`` DRM sample. Each FIFO holds 4 entries and follows these rules:
+
+* A FIFO is primed once it has held 2 entries at some time since the datapath
+  reset. Until then a take returns 0, pops nothing and flags nothing.
+* After priming, a take pops one entry. A take from an empty FIFO is an
+  underrun. It repeats the entry that was popped last (0 if none was) and sets
+  ``SLIP_AM`` or ``SLIP_DRM``. The repeated entry is scaled and muted like any
+  other.
+* A frame that arrives while the FIFO holds 4 entries is dropped and sets the
+  same bit.
+* Both decisions use the FIFO count at the start of the cycle. A frame that
+  arrives in the cycle of a take is therefore dropped if the count is 4, and a
+  take in that cycle underruns if the count is 0.
+* When ``mute`` is 1 at a take, both taken samples are replaced by 0. The FIFOs
+  still pop.
+
+At each take the taken samples (a for AM, I and Q for DRM) are scaled by the
+level registers, which are unsigned::
+
+    g_am = (CARRIER_LEVEL * AM_DEPTH) >> 16
+    am   = (a * g_am) >> 15
+    di   = (I * DRM_LEVEL) >> 16
+    dq   = (Q * DRM_LEVEL) >> 16
+
+The value am needs 18 bits (−65,533 to 65,531), while di and dq fit in 16 bits.
+Each of am, di and dq is pushed into an 8-deep history, with x[0] the newest.
+The histories are 0 after a datapath reset.
+
+Slot n is counted from the datapath reset, and its interpolation phase is f = n
+mod 32. In a take slot the take happens before the sum. Each of the three
+streams is interpolated as::
+
+    y = sat16(rnd(sum over t = 0..7 of H[32t + f] * x[t], 15))
+
+The sum needs 33 bits for am. The filter table has 256 entries::
+
+    H[k]    = floor(32768 * 0.75 * sinc(0.75 * (k - 127.5) / 32) * hann(k) + 0.5)
+    hann(k) = 0.5 - 0.5 * cos(2 * pi * (k + 0.5) / 256)
+    sinc(x) = sin(pi * x) / (pi * x),  sinc(0) = 1
+
+The DRM is shifted by +10 kHz with an oscillator at m = (5n) mod 768. Its table
+holds a quarter wave::
+
+    Qn[k] = floor(32767 * sin(2 * pi * k / 768) + 0.5),  k = 0 .. 192
+
+With q = m div 192 and r = m mod 192, the sine and cosine are taken from the
+quarter wave as follows.
+
+======  ================  ================
+q       sinN(m)           cosN(m)
+======  ================  ================
+0       Qn[r]             Qn[192 − r]
+1       Qn[192 − r]       −Qn[r]
+2       −Qn[r]            −Qn[192 − r]
+3       −Qn[192 − r]      Qn[r]
+======  ================  ================
+
+With yi and yq the interpolated di and dq, and ya the interpolated am, the
+composite is::
+
+    re = sat16(rnd(yi * cosN(m) - yq * sinN(m), 15))
+    im = sat16(rnd(yi * sinN(m) + yq * cosN(m), 15))
+    I  = sat16(CARRIER_LEVEL + ya + re)
+    Q  = im
+
+``OVERLOAD`` is set in a slot where the saturation that forms I or the one that
+forms Q changes its value.
+
+
+4.3 Block framing and cross-fade
+--------------------------------
+
+The load pass builds the block without arithmetic. Point p < 1,024 is sample p
+of the previous raw hop, which is 0 in the first block after a datapath reset.
+Point p ≥ 1,024 is sample p − 1,024 of the newest raw hop.
+
+The unload sends output word i (0 to 1,023) of the next outgoing hop from result
+point 512 + i. The first 32 words are cross-faded with points 1,536 to 1,567 of
+the block before, which hold the same input samples and are kept in the 32-word
+cross-fade store. For i < 32, separately for I and Q::
+
+    out      = (new * (2i + 1) + old * (63 - 2i) + 32) >> 6
+    new      = result point 512 + i
+    old      = store[i]            (0 after a datapath reset)
+    store[i] = result point 1536 + i   (after its use)
+
+With no iteration (``ITERATIONS`` = 0) new and old are equal, and the output is
+the input delayed without change.
+
+
+4.4 Clip
+--------
+
+A clip lane takes a point p with value (I, Q) and the registers ``CLIP_PEAK``
+and ``CLIP_FLOOR`` (PEAK and FLOOR, 0 to 32,767). The region of the point
+decides what the lane does, as the table shows.
+
+==============================  ======================  ======================
+Points                          First iteration         Later iterations
+==============================  ======================  ======================
+0 to 255, 1,792 to 2,047        Taper                   Pass
+256 to 511, 1,568 to 1,791      Pass                    Pass
+512 to 1,567                    Clip                    Clip
+==============================  ======================  ======================
+
+A passed point is written unchanged. The taper is::
+
+    t     = p            for p < 256
+    t     = 2047 - p     for p >= 1792
+    Wt[t] = floor(32767 * sin(pi * (t + 0.5) / 512)^2 + 0.5),  t = 0 .. 255
+    out   = (rnd(I * Wt[t], 15), rnd(Q * Wt[t], 15))
+
+The clip compares the squared magnitude s = I² + Q², an unsigned 32-bit value,
+with the squared limits. The peak test comes first::
+
+    L = PEAK     if s > PEAK^2
+    L = FLOOR    else if s < FLOOR^2
+    otherwise the point is passed
+
+A point of zero magnitude below a floor above 0 is written as (FLOOR, 0). Any
+other limited point is scaled by L / sqrt(s)::
+
+    n     = number of leading zeros of s in 32 bits
+    k     = n >> 1
+    sn    = s << 2k
+    idx   = sn[31:24]                                  (64 .. 255)
+    R[i]  = floor(2^19 / sqrt(i + 0.5) + 0.5),  i = 64 .. 255
+    mh    = rnd(L * R[idx], 15)
+    out_c = sat16(rnd(c * mh, 16 - k))                 for c = I and c = Q
+
+The latency of a lane is fixed, and it is a parameter of the clip unit that the
+transform engine reads to time the clip pass.
+
+
+4.5 Transform passes
+--------------------
+
+The twiddle table holds a quarter wave::
+
+    Qt[k] = floor(16384 * cos(2 * pi * k / 2048) + 0.5),  k = 0 .. 512
+
+For an exponent e of 0 to 2,047, with q = e >> 9 and r = e & 511, the cosine and
+sine are taken as follows.
+
+======  ================  ================
+q       cosT(e)           sinT(e)
+======  ================  ================
+0       Qt[r]             Qt[512 − r]
+1       −Qt[512 − r]      Qt[r]
+2       −Qt[r]            −Qt[512 − r]
+3       Qt[512 − r]       −Qt[r]
+======  ================  ================
+
+A complex value (a, b) is multiplied by a twiddle (wr, wi) as::
+
+    re = rnd(a * wr - b * wi, 14)
+    im = rnd(a * wi + b * wr, 14)
+
+Multiplication by j is exact, with j·(a + jb) = −b + ja and −j·(a + jb) = b −
+ja. Each transform pass first shifts its inputs by the r of section 4.7, as x' =
+rnd(x, r) for each component, and the butterflies use the shifted inputs x'.
+
+Forward passes s = 0 to 4 are radix-4. A group has base b and inputs x_j at
+point b + j·span, and x'j is its shifted value::
+
+    y0 = x'0 + x'1 + x'2 + x'3
+    y1 = x'0 - j x'1 - x'2 + j x'3
+    y2 = x'0 - x'1 + x'2 - x'3
+    y3 = x'0 + j x'1 - x'2 - j x'3
+    z0 = y0
+    zj = yj * (cosT(ej), -sinT(ej)),  ej = (b mod span) * j * 4^s,  j = 1 .. 3
+    point b + j*span  <-  sat16(zj),  j = 0 .. 3
+
+Forward pass 5 is radix-2. For each pair of points (a, a + 1) of a group::
+
+    point a      <-  sat16(x'a + x'(a+1))
+    point a + 1  <-  sat16(x'a - x'(a+1))
+
+and the bin mask of section 4.6 is then applied. Inverse pass 0 is the same
+radix-2 pass without the mask. Inverse passes t = 1 to 5 are radix-4 and use the
+groups and exponents of forward pass s = 5 − t::
+
+    v0 = x'0
+    vj = x'j * (cosT(ej), +sinT(ej)),  j = 1 .. 3   (not saturated)
+    y0 = v0 + v1 + v2 + v3
+    y1 = v0 + j v1 - v2 - j v3
+    y2 = v0 - v1 + v2 - v3
+    y3 = v0 - j v1 - v2 + j v3
+
+Passes t = 1 to 4 write sat16(yj). The last pass (t = 5) normalizes the block
+with a = E − 11, where E is the exponent of section 4.7 including the r of this
+pass. It writes sat16(yj << a) for a ≥ 0 and sat16(rnd(yj, −a)) for a < 0, with
+the shift formed before saturation. The block therefore leaves the inverse FFT
+at exponent 0, and neither the clip lanes nor the unload shift.
+
+
+4.6 Bin mask
+------------
+
+The forward FFT leaves bin k of the block in point p, with the digits of k
+reversed::
+
+    k[1:0] = p[10:9]    k[3:2] = p[8:7]    k[5:4] = p[6:5]
+    k[7:6] = p[4:3]     k[9:8] = p[2:1]    k[10]  = p[0]
+
+The signed bin is kk = k − 2,048 for k ≥ 1,024 and kk = k otherwise. Bins are
+750 Hz apart. A point with kk < ``MASK_LOW`` or kk > ``MASK_HIGH`` is written as
+0 by forward pass 5. The reset values (−6 and 20) keep −4.5 kHz to +15 kHz,
+which holds the AM sidebands and the shifted DRM.
+
+
+4.7 Block floating point
+------------------------
+
+Each pass (LOAD, CLIP, FFT and IFFT) forms u = v XOR (v >> 15) for each 16-bit
+component v that it writes, a masked point counting as 0, and ORs the low 15
+bits of u into U. The headroom h of the pass is the number of leading zeros of U
+in 15 bits (15 if U = 0).
+
+Each FFT and IFFT pass takes h from the pass before it and shifts its inputs by
+r = max(0, G − h), with G = 3 for a radix-4 pass and G = 1 for a radix-2 pass.
+FFT pass 0 takes h from the clip pass. The exponent E is the sum of r over the
+12 transform passes of one iteration, and it is cleared at each clip pass. The h
+of the load pass is not used.
+
+
+4.8 Polar conversion
+--------------------
+
+Each played sample (I, Q) is converted to an envelope and a phase. If I = 0 and
+Q = 0 both are 0. Otherwise a CORDIC in vectoring mode uses 18-bit signed x and
+y and a 16-bit phase accumulator ph, in which 2^16 is a full turn::
+
+    if I < 0:  x = -I,  y = -Q,  ph = 32768
+    else:      x = I,   y = Q,   ph = 0
+    for i = 0 .. 15 (both updates use the old x and y):
+        if y >= 0:  x, y, ph = x + (y >> i), y - (x >> i), ph + A[i]
+        else:       x, y, ph = x - (y >> i), y + (x >> i), ph - A[i]
+    A[i]  = floor(atan(2^-i) / (2 * pi) * 65536 + 0.5)
+    env   = min(16383, rnd(x * KS, 16))
+    phase = rnd(ph mod 65536, 2) mod 16384
+    KS    = floor(65536 * 0.5 / K + 0.5)  (19,898),  K = product over i = 0..15 of sqrt(1 + 2^(-2i))
+
+The envelope is about half the magnitude. ``OVERLOAD`` is set when the minimum
+limits the envelope.
+
+
+4.9 Delay matching
+------------------
+
+The ``DELAY`` register d counts 1/64 sample, from −512 to 512 (plus or minus 8
+samples). The envelope stream is delayed by D = max(d, 0) and the phase stream
+by D = max(−d, 0). For a stream x[n] of one value a slot and D = 64a + f with 0
+≤ f < 64::
+
+    y[n] = x[n-a] + rnd((x[n-a-1] - x[n-a]) * f, 6)
+
+For the phase the difference is taken modulo 2^14 into −8,192 to 8,191 and y is
+taken modulo 2^14. The envelope y is clamped to 0 to 16,383. Both streams hold 0
+before their first sample after a datapath reset.
+
+The pair of the sample played in slot n is sent in slot n + 2. The interface
+specification, section 7, gives the word schedule on the output bus.
+
+
+5. Hop buffers
+==============
+
+The incoming samples and the outgoing hop share the east pair ``hop_out0`` and
+``hop_out1``. In each slot the framer plays the word of the slot at phase 40 and
+writes the new composite into the same word at phase 70. At a hop start the pair
+therefore holds the complete newest raw hop. The west pair ``hop_in0`` and
+``hop_in1`` holds a copy of the previous raw hop.
+
+Load cycle c deals with word c of all four macros. It reads the previous raw
+samples 2c and 2c + 1 from ``hop_in`` and the newest raw samples 2c and 2c + 1
+from ``hop_out``, writes them as block points {2c, 2c+1, 2c+1024, 2c+1025}, and
+copies the newest raw samples into word c of ``hop_in``. It then writes output
+samples 2c and 2c + 1 of the unload into word c of ``hop_out``. The load thus
+reads each buffer word before it writes it, and does not read and write one
+address in the same cycle. The framer holds the load for a cycle when play or
+capture needs a buffer port.
+
+The load moves two words a cycle, while the playout moves one word in 75 cycles.
+Output word 0 must be written before phase 40 of slot 0, and each later word is
+written long before its slot. The order of the accesses to one word in a hop is
+therefore fixed: the load reads the raw sample, the load writes the output
+sample, play reads it, and capture writes the next raw sample.
+
+
+6. First-block state
+====================
+
+After each datapath reset the chip starts from a defined state, and no unwritten
+memory word reaches the datapath. The hops are handled as follows:
+
+* Hop 0 runs no pass. Played samples are forced to 0, and captures fill
+  ``hop_out``.
+* Hop 1 loads the first block with zeros as its previous raw hop (``hop_in`` is
+  not read) and the newest raw hop from ``hop_out``, copying it into ``hop_in``.
+  There is no unload, and played samples are still forced to 0. The iterations
+  run on the first block as usual.
+* From hop 2 on, the load reads the previous raw hop from ``hop_in`` and the
+  unload is valid. The cross-fade store starts at 0.
+
+The FIFOs start empty and unprimed, the source histories and the delay lines
+hold 0, and ``cur`` is set A. The clip defines its output for a point of zero
+magnitude (section 4.4), and a block of zeros needs no special case. The pairs
+of the samples played in hops 0 and 1 carry envelope 0 and phase 0, and the
+interface specification, section 7, gives the bus before the first pair.
+
+
+7. Iteration budget
+===================
+
+A transform pass issues 512 groups, one a cycle, and then drains its pipeline.
+The budget allows 24 cycles of drain for each pass, covering the 5-cycle read,
+the butterfly or clip lane and the 4-cycle write, together with the cycle
+between two passes. The clip pass issues 2,048 / L groups for L lanes. The load
+pass issues 512 groups, holds for play and capture and drains, and its budget is
+800 cycles. The iteration length per lane count follows in the table below.
+
+========  ============  ==============  ================  ========
+Lanes     Clip pass     12 transforms   Iteration         NMAX
+========  ============  ==============  ================  ========
+1         2,072         6,432           8,504             8
+2         1,048         6,432           7,480             10
+4         536           6,432           6,968             10
+========  ============  ==============  ================  ========
+
+NMAX is the largest N with 800 + N × iteration ≤ 76,800, and it is at least 8.
+The control unit computes it from ``CLIP_LANES`` with a constant function. An
+iteration stays below the limit of 9,000 cycles at each lane count. With two
+lanes, ten iterations and the load need 75,600 cycles. The schedule therefore
+holds as long as no pass drains in more than 33 cycles.
+
+``ITERATIONS`` resets to NMAX and is clamped to it on write (the interface
+specification, section 6). The sequencer ends the block when its iteration count
+is greater than or equal to the copy taken at the load. The last pass of a block
+therefore always ends before the next hop start, and a single-port bank does not
+see the load and a running pass at once.
+
+
+8. Clocking, resets and modes
+=============================
+
+The chip has the clocks listed below. The SPI and I2S clocks are asynchronous to
+the core clock.
+
+============  ================  ==============  ========================================
+Clock         Port              Frequency       Clocks
+============  ================  ==============  ========================================
+``core_clk``  ``clk_core``      115.2 MHz       Whole core, SRAMs, output registers
+``out_clk``   ``out_clk``       38.4 MHz        Generated from ``core_clk`` by a
+                                                register, forwarded with the output bus
+``spi_clk``   ``spi_sclk``      up to 10 MHz    SPI shift register, bit counter, write
+                                                and read handshake
+``am_bclk``   ``i2s_am_bclk``   3.072 MHz       AM receiver
+``drm_bclk``  ``i2s_drm_bclk``  3.072 MHz       DRM receiver
+============  ================  ==============  ========================================
+
+Each crossing synchronizes a single toggle and passes a held value with it. Each
+I2S receiver holds a complete frame and toggles a flag, which the core
+synchronizes with two flops and an edge detect before it takes the held frame.
+The SPI side holds the address and data of a write and toggles a write flag. A
+read request is a toggle towards the core, which captures the register into a
+holding register and toggles an acknowledge back. The ``mute`` input passes a
+two-flop synchronizer. The output bus and ``out_clk`` are registers in the core
+domain, and the interface specification, section 7, gives their phase.
+
+The reset pin ``rst_n`` is asserted asynchronously everywhere. It is released
+through a reset synchronizer in the core domain and in each I2S domain, and
+directly in the SPI domain, whose frame logic is also reset while ``spi_cs_n``
+is high. The soft reset, started from ``CONTROL``, resets the core datapath for
+16 cycles. All flops have an asynchronous active-low reset, except the
+memory-like arrays. The interface specification, section 9, gives what each
+reset clears and keeps and its minimum length.
+
+The chip has three timing modes, as the table shows.
+
+================  ============  ==========  ========================================
+Mode              test_mode     scan_en     Conditions
+================  ============  ==========  ========================================
+``func``          0             0           ``core_clk`` at 8.6806 ns, all port
+                                            budgets apply
+``scan_shift``    1             1           ``core_clk`` at 40 ns (25 MHz), chains
+                                            shift
+``scan_capture``  1             timed       ``core_clk`` at 40 ns, ``scan_en`` timed
+                                            as an input
+================  ============  ==========  ========================================
+
+When ``test_mode`` is 1, the SPI, AM and DRM domains are clocked from
+``clk_core`` through a clock mux, the reset synchronizers are bypassed and the
+soft reset is held off. All flops then form one scan clock domain without lockup
+latches.
+
+
+9. Scan
+=======
+
+All flops are scanned, and they form four chains of equal length, within one
+flop, from ``scan_in[3:0]`` to ``scan_out[3:0]``. The chains are ordered by
+placement, and no chain ends on the first stage of a synchronizer. The clock
+gates are ``sg13g2_slgcp_1`` cells with their test enable on ``scan_en``, which
+lets the gated register banks shift. ``scan_en`` is buffered as a tree. The
+SRAMs are not scanned and their BIST ports are tied off. During test the tester
+holds ``rst_n`` high and ``spi_cs_n`` low, because ``spi_cs_n`` high resets the
+SPI frame logic.
+
+
+10. Floorplan
+=============
+
+10.1 Core and die size
+----------------------
+
+The core is square, and its side follows from a starting utilization of 53%. The
+utilization is the cell area of the netlist entering the floorplan, with scan
+flops, plus the macro area, divided by the core area less the keep-out. The
+derivation uses the figures of the table below. They are derived again from the
+synthesized netlist, and the outline is fixed at RTL freeze.
+
+==========================  ==============  ========================================
+Item                        Value           Source
+==========================  ==============  ========================================
+Bank macros                 0.638 mm²       8 of 416.64 x 191.34 um, macro LEF
+Hop buffer macros           0.603 mm²       4 of 685.49 x 219.77 um, macro LEF
+Standard cells              0.75 mm²        Estimate with scan flops, before
+                                            synthesis
+Keep-out                    0.09 mm²        300 x 300 um at the south-west corner
+Starting utilization        53%             Requirement
+Core side                   1,960 um        Derived below
+Pad ring inset              140 um          Seal ring offset 70 um and bond pad 70
+                                            um
+Pad depth                   180 um          Pad LEF
+Core ring and clearance     40 um           Each side
+Die side                    2,680 um        Derived below
+==========================  ==============  ========================================
+
+The core side S solves (0.75 + 1.24) mm² / (S² − 0.09 mm²) = 0.53, which gives S
+= 1,961 um, used as 1,960 um. The pad ring places the pad cells 140 um inside
+the die edge and is 180 um deep, and the core ring and clearance take 40 um more
+on each side. The die is therefore S + 2 × 360 um = 2,680 um. At 2,680 um the
+ring leaves 2,040 um inside it for the 1,960 um core, and each side holds its 16
+pads of 80 um between two 180 um corner cells.
+
+The south-west 300 x 300 um of the core is a hard keep-out for cells and macros.
+
+
+10.2 Macro placement
+--------------------
+
+The banks keep their unrotated orientation, in which the signal pins lie on
+Metal2 along one long edge and the supply pins on Metal4 run upright. Set A is a
+row along the north edge (R0, pins facing south). Set B is a row along the south
+edge (MX, pins facing north), except ``bank_b0``, which the keep-out displaces
+to sit above it at the west end. Four banks and three 40 um gaps need 1,787 um,
+which leaves about 85 um at each end of the 1,960 um side.
+
+The hop buffers form two facing pairs in the middle band, with the upper macro
+in R0 and the lower in MX. The ``hop_in`` pair is at the west end and the
+``hop_out`` pair at the east end. The channel of each pair opens towards its
+pads and towards the centre, and it holds the source path (west) or the polar
+output (east). The composite crosses the core to the ``hop_out`` pair once a
+slot, through registers. The transform engine, crossbars, clip lanes and
+sequencer fill the centre between the two rows. The clock pad's net and the
+signals of the north pads cross set A in the gap between ``bank_a1`` and
+``bank_a2``. The pads are placed as the interface specification, section 2,
+lists them.
+
+
+11. Power grid and clock tree
+=============================
+
+The grid uses Metal1 rails along the standard-cell rows, Metal5 stripes over the
+standard-cell area and across the Metal4 supply pins of each macro, and
+TopMetal1 and TopMetal2 straps with a core ring on the top metals. The six core
+supply pad pairs feed the ring, with at least one pair on each side but the
+east. Signals route on Metal1 to Metal5. The static IR drop must stay within
+2.5% (30 mV of 1.2 V) on each rail at the activity of the sustained workload,
+and the DC current densities within the kit's EM limits. The chip is one level
+and takes the whole budget.
+
+The clock tree is rooted at the core centre. The clock pins of the banks and
+their input and output registers sit on one balanced branch for each row, which
+gives all banks the same latency. Each gated branch gets a tree.
+
+
+12. Verification
+================
+
+The reference model implements sections 4 to 6 bit for bit and generates the
+stimulus and the expected output words of the testbench. The bank map and the
+pass groupings of section 2 are verified by the model's exhaustive check over
+all passes, and by the testbench, which counts bank conflicts on each pass of
+the workload. The latencies of section 3, the iteration length and the
+iterations per hop of section 7 are read back by the testbench from the
+registers. The checks and what they cover are listed below.
+
+==================  ============================================================
+Check               Covers
+==================  ============================================================
+Model check         Bank map and groupings, bypass identity, a steady tone with
+                    no clipping, an isolated peak near a block start
+workload            Output against the model over 6 hops at NMAX, throughput and
+                    bank figures, activity for power
+delay               Delay matching at +512 and −512
+mute                ``mute`` during takes
+iterations          ``ITERATIONS`` at 0, NMAX + 1 and 255, a change in mid-block
+drm_slip            DRM underrun and repeat after two missing frames
+soft_reset          Soft reset in mid-hop and mid-pass, with an odd frame count
+spi                 Frames right after resets, back-to-back frames, early
+                    ``spi_cs_n``, read-back
+resets              Each reset alone at its minimum length, all together from a
+                    random state
+Sign-off check      Timing in all modes, pads, IR drop, DRC and LVS, four-state
+                    reset simulation, scan shift, floorplan figures
+==================  ============================================================
