@@ -227,8 +227,8 @@ Addr    Name                    Access   Reset     Function
 0x07    ``DRM_LEVEL``           RW       16384     DRM level, unsigned Q0.16 (0.25)
 0x08    ``CLIP_PEAK``           RW       20000     Peak limit, bits 14 to 0
 0x09    ``CLIP_FLOOR``          RW       1200      Floor limit, bits 14 to 0
-0x0A    ``MASK_LOW``            RW       0xFFFA    Lowest kept bin, signed (−6)
-0x0B    ``MASK_HIGH``           RW       20        Highest kept bin, signed
+0x0A    ``MASK_LOW``            RW       0xFFF6    Lowest kept bin, signed (−10)
+0x0B    ``MASK_HIGH``           RW       24        Highest kept bin, signed
 0x0C    ``DELAY``               RW       0         Envelope delay over phase in 1/64 sample,
                                                    signed, clamped to −512 to 512 on write
 0x10    ``ITERATION_CYCLES``    R        0         Longest iteration since the datapath reset,

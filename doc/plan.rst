@@ -480,8 +480,12 @@ reversed::
 
 The signed bin is kk = k − 2,048 for k ≥ 1,024 and kk = k otherwise. Bins are
 750 Hz apart. A point with kk < ``MASK_LOW`` or kk > ``MASK_HIGH`` is written as
-0 by forward pass 5. The reset values (−6 and 20) keep −4.5 kHz to +15 kHz,
-which holds the AM sidebands and the shifted DRM.
+0 by forward pass 5. The AM sidebands and the shifted DRM occupy bins −6 to
+20 (−4.5 kHz to +15 kHz). The reset values (−10 and 24) add four guard bins on
+each side, because the taper spreads every tone over about four bins. With the
+occupied bins alone, a steady tone that clips nowhere leaves the chip with
+about 160 LSB of error; with the guard bins the error is about 57 LSB, the
+level of the fixed-point arithmetic (model check of the block framing).
 
 
 4.7 Block floating point

@@ -31,8 +31,8 @@ DEFAULTS = {
     "drm_level": 16384,
     "clip_peak": 20000,
     "clip_floor": 1200,
-    "mask_low": -6,
-    "mask_high": 20,
+    "mask_low": -10,
+    "mask_high": 24,
     "delay": 0,
 }
 

@@ -152,8 +152,8 @@ module ctl_registers #(
             drm_level     <= 16'd16384;
             clip_peak     <= 15'd20000;
             clip_floor    <= 15'd1200;
-            mask_low      <= 12'hFFA;
-            mask_high     <= 12'd20;
+            mask_low      <= 12'hFF6;
+            mask_high     <= 12'd24;
             delay         <= 11'd0;
         end else if (write_pulse) begin
             case (write_address)
