@@ -1,0 +1,317 @@
+# ============================================================================
+# check_floorplan.tcl : placed design against the floorplan and scan plan
+# ============================================================================
+#
+# Run as: FLOORPLAN_DEF=placed.def openroad -exit scripts/check_floorplan.tcl
+# Exits 1 on any finding.
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_def $::env(FLOORPLAN_DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set failures 0
+
+proc fail {text} {
+    puts "FAIL $text"
+    incr ::failures
+}
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set keepout 300.0
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isPad] || [$master isFiller] || [$master isCover]} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_area - $keepout * $keepout)}]
+puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f x %.0f um)" \
+    [expr {100 * $utilization}] $cell_area $macro_area [um [$core dx]] [um [$core dy]]]
+if {abs($utilization - 0.53) > 0.02} {
+    fail [format "utilization %.1f%% is not 53%% within 2 points" [expr {100 * $utilization}]]
+}
+if {abs([$core dx] - [$core dy]) > 4 * $dbu} {
+    fail "the core is not square"
+}
+
+# ----------------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------------
+
+set keepout_x [expr {[$core xMin] + round($keepout * $dbu)}]
+set keepout_y [expr {[$core yMin] + round($keepout * $dbu)}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isPad] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < $keepout_x && [$box xMax] > [$core xMin]
+        && [$box yMin] < $keepout_y && [$box yMax] > [$core yMin]} {
+        fail "[$inst getName] lies in the south-west keep-out"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set expected_orientation {
+    bank_a0 R0 bank_a1 R0 bank_a2 R0 bank_a3 R0
+    bank_b0 MX bank_b1 MX bank_b2 MX bank_b3 MX
+    hop_in0 R0 hop_in1 MX hop_out0 R0 hop_out1 MX
+}
+foreach {name orientation} $expected_orientation {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])$name\[./\]" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        fail "[llength $found] macros match $name"
+        continue
+    }
+    set inst [lindex $found 0]
+    set box [$inst getBBox]
+    set macro($name) $box
+    if {[$inst getOrient] ne $orientation} {
+        fail "$name is [$inst getOrient], the plan has $orientation"
+    }
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        fail "$name leaves the core"
+    }
+}
+if {[array size macro] == 12} {
+    foreach index {0 1 2 3} {
+        if {[$macro(bank_a$index) yMax] != [$core yMax]} { fail "bank_a$index is off the north edge" }
+    }
+    foreach index {1 2 3} {
+        if {[$macro(bank_b$index) yMin] != [$core yMin]} { fail "bank_b$index is off the south edge" }
+    }
+    if {[$macro(bank_b0) yMin] < $keepout_y || [$macro(bank_b0) xMin] > [$macro(bank_b1) xMin]} {
+        fail "bank_b0 is not above the keep-out at the west end"
+    }
+    if {[$macro(hop_in0) xMax] > [$macro(hop_out0) xMin] || [$macro(hop_in0) yMin] < [$macro(hop_in1) yMax]
+        || [$macro(hop_out0) yMin] < [$macro(hop_out1) yMax]} {
+        fail "the hop pairs are not incoming west and outgoing east, upper over lower"
+    }
+    set gap_middle [expr {([$macro(bank_a1) xMax] + [$macro(bank_a2) xMin]) / 2}]
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [list [$inst getName] [$inst getBBox]] }
+}
+foreach first $macro_boxes {
+    foreach second $macro_boxes {
+        lassign $first name_a box_a
+        lassign $second name_b box_b
+        if {$name_a >= $name_b} continue
+        if {[$box_a xMin] < [$box_b xMax] && [$box_b xMin] < [$box_a xMax]
+            && [$box_a yMin] < [$box_b yMax] && [$box_b yMin] < [$box_a yMax]} {
+            fail "macros $name_a and $name_b overlap"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Supply connections
+# ----------------------------------------------------------------------------
+
+set open_supply 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            if {!$open_supply} { fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a supply net" }
+            incr open_supply
+        }
+    }
+}
+if {$open_supply > 1} { fail "$open_supply supply pins in all are not on a supply net" }
+
+# ----------------------------------------------------------------------------
+# Pads
+# ----------------------------------------------------------------------------
+
+set plan(north) {
+    IOVDD IOVSS VDD VSS VDD VSS VSS clk_core VDD flag_overload flag_irq
+    IOVDD IOVSS out_clk out_strobe out_sel
+}
+set plan(east) {
+    out_data[0] out_data[1] out_data[2] out_data[3] out_data[4] out_data[5] out_data[6]
+    IOVDD IOVSS
+    out_data[7] out_data[8] out_data[9] out_data[10] out_data[11] out_data[12] out_data[13]
+}
+set plan(west) {
+    IOVDD IOVSS VDD VSS rst_n
+    i2s_am_bclk i2s_am_lrclk i2s_am_sdata i2s_drm_bclk i2s_drm_lrclk i2s_drm_sdata
+    mute VDD VSS IOVDD IOVSS
+}
+set plan(south) {
+    spi_sclk spi_cs_n spi_mosi spi_miso test_mode scan_en VDD VSS
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+}
+set supply_kind {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS}
+
+set die [$block getDieArea]
+foreach side {north east south west} { set seen($side) {} }
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_IOPad* $master]} continue
+    if {[dict exists $supply_kind $master]} {
+        set label [dict get $supply_kind $master]
+    } else {
+        set label ""
+        set pad_pin [$inst findITerm pad]
+        if {[$pad_pin getNet] ne "NULL"} {
+            foreach bterm [[$pad_pin getNet] getBTerms] { set label [$bterm getName] }
+        }
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y > [$core yMax]} {
+        lappend seen(north) [list $x $label]
+    } elseif {$y < [$core yMin]} {
+        lappend seen(south) [list $x $label]
+    } elseif {$x > [$core xMax]} {
+        lappend seen(east) [list $y $label]
+    } else {
+        lappend seen(west) [list $y $label]
+    }
+}
+foreach side {north east south west} {
+    set order [lmap entry [lsort -integer -index 0 $seen($side)] {lindex $entry 1}]
+    if {$order ne [list {*}$plan($side)]} {
+        fail "$side pads are \{[join $order]\}, the plan has \{[join $plan($side)]\}"
+    }
+}
+
+# The clock pad faces the gap between bank_a1 and bank_a2
+if {[info exists gap_middle]} {
+    foreach entry $seen(north) {
+        if {[lindex $entry 1] eq "clk_core" && abs([lindex $entry 0] - $gap_middle) > 200 * $dbu} {
+            fail [format "the clock pad stands %.0f um from the gap between bank_a1 and bank_a2" [um [expr {abs([lindex $entry 0] - $gap_middle)}]]]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set config [open $::env(FLOORPLAN_CONFIG)]
+set settings [read $config]
+close $config
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+    if {![regexp "export $name\\s*\\??=\\s*(\\S+)" $settings -> layer($name)]} {
+        fail "the flow sets no $name"
+        set layer($name) ""
+    }
+}
+if {$layer(MAX_ROUTING_LAYER) ne "Metal5"} {
+    fail "signals may route up to $layer(MAX_ROUTING_LAYER), the plan stops at Metal5"
+}
+if {$layer(MIN_ROUTING_LAYER) ni {Metal1 Metal2}} {
+    fail "signals start on $layer(MIN_ROUTING_LAYER)"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+proc pad_pin {block port pin} {
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] ne $port} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set found [[$iterm getInst] findITerm $pin]
+            if {$found ne "NULL"} { return $found }
+        }
+    }
+    return "NULL"
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+        lappend scan_flops $inst
+    } elseif {[string match sg13g2_df* $master]} {
+        fail "[$inst getName] is a flop without scan"
+    }
+}
+set enable_net [[pad_pin $block scan_en p2c] getNet]
+foreach inst $scan_flops {
+    if {[[$inst findITerm SCE] getNet] ne $enable_net} {
+        fail "[$inst getName] does not take scan_en"
+    }
+}
+
+set lengths {}
+set chained 0
+for {set chain 0} {$chain < 4} {incr chain} {
+    set net [[pad_pin $block "scan_in\[$chain\]" p2c] getNet]
+    set end [pad_pin $block "scan_out\[$chain\]" c2p]
+    set length 0
+    while {$net ne "NULL" && $net ne [$end getNet]} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
+        }
+        if {$next eq ""} break
+        incr length
+        set net [[$next findITerm Q] getNet]
+        if {$length > [llength $scan_flops]} break
+    }
+    if {$net eq "NULL" || $net ne [$end getNet]} {
+        fail "scan chain $chain does not reach scan_out\[$chain\] ($length flops followed)"
+    }
+    lappend lengths $length
+    incr chained $length
+}
+puts "scan chains: $lengths flops, [llength $scan_flops] scan flops"
+if {$chained != [llength $scan_flops]} {
+    fail "the chains hold $chained of [llength $scan_flops] scan flops"
+}
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    fail "the chains differ in length: $lengths"
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$failures} {
+    puts "floorplan check: $failures findings"
+    exit 1
+}
+puts "floorplan check: pass"
