@@ -56,9 +56,9 @@ module ctl_control #(
     // Iteration limit
     // ------------------------------------------------------------------------
     // Iteration lengths in core cycles for 1 to 4 clip lanes (lane count 1 in
-    // the low field). They stand until the transform engine's measured lengths
-    // are entered here.
-    localparam [63:0] ITERATION_LENGTHS = {16'd6970, 16'd7200, 16'd7480, 16'd8500};
+    // the low field), as the transform engine runs them with a clip latency of
+    // 7. Three lanes use the two-lane grouping.
+    localparam [63:0] ITERATION_LENGTHS = {16'd6891, 16'd7403, 16'd7403, 16'd8427};
     localparam        HOP_CYCLES        = 76800;
     localparam        LOAD_CYCLES       = 800;
     localparam        ITERATIONS_FLOOR  = 8;
