@@ -593,25 +593,33 @@ interface specification, section 7, gives the bus before the first pair.
 ===================
 
 A transform pass issues 512 groups, one a cycle, and then drains its pipeline.
-The budget allows 24 cycles of drain for each pass, covering the 5-cycle read,
-the butterfly or clip lane and the 4-cycle write, together with the cycle
-between two passes. The clip pass issues 2,048 / L groups for L lanes. The load
-pass issues 512 groups, holds for play and capture and drains, and its budget is
-800 cycles. The iteration length per lane count follows in the table below.
+The drain covers the 5-cycle read, the 6-cycle butterfly, the write-lane
+register and the 4-cycle write, so a transform pass takes 530 cycles from its
+start to its done pulse, and the next pass starts in the following cycle. The
+clip pass issues 2,048 / L groups for L lanes and drains through the 7-cycle
+clip lane. The load pass issues 512 groups, skips the cycles held for play and
+capture, and takes about 530 cycles, against a budget of 800. The iteration
+length per lane count follows in the table below. The lengths are those of the
+transform engine's unit bench, and the testbench reads the built chip's figure
+back as ``ITERATION_CYCLES``.
 
 ========  ============  ==============  ================  ========
 Lanes     Clip pass     12 transforms   Iteration         NMAX
 ========  ============  ==============  ================  ========
-1         2,072         6,432           8,504             8
-2         1,048         6,432           7,480             10
-4         536           6,432           6,968             10
+1         2,067         6,360           8,427             9
+2         1,043         6,360           7,403             10
+4         531           6,360           6,891             11
 ========  ============  ==============  ================  ========
 
 NMAX is the largest N with 800 + N × iteration ≤ 76,800, and it is at least 8.
 The control unit computes it from ``CLIP_LANES`` with a constant function. An
-iteration stays below the limit of 9,000 cycles at each lane count. With two
-lanes, ten iterations and the load need 75,600 cycles. The schedule therefore
-holds as long as no pass drains in more than 33 cycles.
+iteration stays below the limit of 9,000 cycles at each lane count. Three lanes
+use the two-lane grouping and the two-lane length.
+
+The chip is built with one lane. At the first synthesis the core held 59,700
+logic cells with one lane, 66,500 with two and 79,900 with four (buffers and
+ties apart), and one lane comes nearest the planned 32,000. Nine iterations and
+the load then need 76,643 cycles of the 76,800 in a hop.
 
 ``ITERATIONS`` resets to NMAX and is clamped to it on write (the interface
 specification, section 6). The sequencer ends the block when its iteration count

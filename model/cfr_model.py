@@ -22,7 +22,8 @@ TAKE_CYCLES = SLOT_CYCLES * TAKE_SLOTS
 FRAME_OFFSET = 3600
 FIFO_DEPTH = 4
 FADE = 32
-NMAX = 10
+# Built iteration limit: one clip lane, 8,427 cycles an iteration
+NMAX = 9
 
 DEFAULTS = {
     "iterations": NMAX,

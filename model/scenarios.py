@@ -68,8 +68,8 @@ SCENARIOS = {
     "delay_minus": {"hops": 3, "registers": {"delay": -512}, "start": "soft reset after DELAY = -512"},
     "mute": {"hops": 5, "mute_takes": range(40, 72), "start": "rst_n release"},
     "bypass": {"hops": 3, "registers": {"iterations": 0}, "start": "soft reset after ITERATIONS = 0"},
-    "iter_change": {"hops": 5, "registers": {"iterations": 10}, "iterations_per_hop": [10, 10, 10, 3, 3],
-                    "start": "soft reset after ITERATIONS = 10"},
+    "iter_change": {"hops": 5, "registers": {"iterations": 9}, "iterations_per_hop": [9, 9, 9, 3, 3],
+                    "start": "soft reset after ITERATIONS = 9"},
     "drm_slip": {"hops": 4, "drm_missing": {40, 41}, "start": "rst_n release"},
     "odd_frames": {"hops": 3, "first_frame": 33, "start": "soft reset with frame 33 next"},
 }

@@ -2,7 +2,7 @@
 // rochefort_core.v : core of the AM/DRM combiner and crest-factor reducer
 // ============================================================================
 module rochefort_core #(
-    parameter CLIP_LANES = 2
+    parameter CLIP_LANES = 1
 ) (
     input         clk_core,
     input         rst_n,
