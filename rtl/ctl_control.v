@@ -222,7 +222,7 @@ module ctl_control #(
         .write_toggle       (write_toggle),
         .write_address      (write_address),
         .write_data         (write_data),
-        .hop_event          (hop_end),
+        .hop_event          (hop_start),
         .overload           (overload_src || overload_pol),
         .slip_am            (slip_am),
         .slip_drm           (slip_drm),
