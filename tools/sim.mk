@@ -1,0 +1,38 @@
+# ============================================================================
+# sim.mk  Four-state simulation commands for Poppy
+# ============================================================================
+
+KIT_REF         ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS      = $(KIT_REF)/sg13g2_sram/verilog
+FOUR_STATE_DIR  ?= build/four_state
+FOUR_STATE_TOP   = rochefort_xcheck_tb
+FOUR_STATE_HOPS ?= 2.6
+
+FOUR_STATE_KIT   = $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+                   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                   $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+FOUR_STATE_RTL  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.v)
+
+POPPY_FOUR_STATE = poppy sim -DFUNCTIONAL --threads 4 --top $(FOUR_STATE_TOP) \
+                   $(FOUR_STATE_KIT) $(FOUR_STATE_RTL) tb/four_state/$(FOUR_STATE_TOP).sv \
+                   +hops=$(FOUR_STATE_HOPS)
+
+.PHONY: four_state four_state_fault
+
+# Reset, about one hop, no unknown control output
+four_state:
+	mkdir -p $(FOUR_STATE_DIR)
+	$(POPPY_FOUR_STATE) > $(FOUR_STATE_DIR)/four_state.log 2>&1 || (cat $(FOUR_STATE_DIR)/four_state.log; exit 1)
+	grep -q "FOUR STATE PASS" $(FOUR_STATE_DIR)/four_state.log
+	tail -3 $(FOUR_STATE_DIR)/four_state.log
+
+# The same run with rst_n never asserted must fail
+four_state_fault:
+	mkdir -p $(FOUR_STATE_DIR)
+	! $(POPPY_FOUR_STATE) +skip_reset > $(FOUR_STATE_DIR)/four_state_fault.log 2>&1
+	grep -q "FOUR STATE FAIL" $(FOUR_STATE_DIR)/four_state_fault.log
