@@ -209,7 +209,7 @@ changes when it is read, and an aborted read frame has no effect.
 The registers are 16 bits wide at 7-bit addresses. Unlisted addresses read 0 and
 ignore writes, and writes to read-only registers are ignored. The register map
 is given in the table below, where NMAX is the built maximum of the
-specification, section 7 (8 for one clip lane, 10 for two or four).
+specification, section 7 (9 for one clip lane, 10 for two and 11 for four).
 
 ======  ======================  =======  ========  ==============================================
 Addr    Name                    Access   Reset     Function

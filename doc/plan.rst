@@ -803,3 +803,9 @@ resets              Each reset alone at its minimum length, all together from a
 Sign-off check      Timing in all modes, pads, IR drop, DRC and LVS, four-state
                     reset simulation, scan shift, floorplan figures
 ==================  ============================================================
+
+In the testbench runs frame i of each I2S input completes 3,600 + 2,400 i core
+cycles after the hop timer starts, so takes 0 to 2 find the FIFOs unprimed. The
+last soft reset of the soft_reset run is issued after 33 frames with the inputs
+running, and there frame 33 completes after 1,200 cycles as the first frame of
+the new run.

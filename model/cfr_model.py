@@ -181,15 +181,19 @@ def source_sample(n, history_am, history_i, history_q, carrier_level):
     return i, int(sat16(im)), overload
 
 
-def source_path(am_frames, drm_frames, slots, regs, mute_takes=(), drm_missing=(), am_missing=()):
-    """Composite I, Q arrays for slots 0..slots-1 of a segment, plus events."""
+def source_path(am_frames, drm_frames, slots, regs, mute_takes=(), drm_missing=(), am_missing=(),
+                frame_offset=FRAME_OFFSET):
+    """Composite I, Q arrays for slots 0..slots-1 of a segment, plus events.
+
+    Frame i completes at cycle frame_offset + 2400 i of the segment.
+    """
     takes = (slots + TAKE_SLOTS - 1) // TAKE_SLOTS
     take_cycles = [TAKE_CYCLES * j for j in range(takes)]
 
     # Frames completing after the last take of the segment are left out.
     def arrivals(frames, missing):
-        return [(FRAME_OFFSET + TAKE_CYCLES * i, value) for i, value in enumerate(frames)
-                if i not in missing and FRAME_OFFSET + TAKE_CYCLES * i < TAKE_CYCLES * takes]
+        return [(frame_offset + TAKE_CYCLES * i, value) for i, value in enumerate(frames)
+                if i not in missing and frame_offset + TAKE_CYCLES * i < TAKE_CYCLES * takes]
 
     am_taken, am_log = fifo_takes(arrivals([sample16(v) for v in am_frames], am_missing), take_cycles)
     drm_taken, drm_log = fifo_takes(
@@ -525,13 +529,14 @@ def carried_iteration(re, im, regs, trace=None):
 
 
 def run_segment(am_frames, drm_frames, hops, regs=None, iterations_per_hop=None,
-                mute_takes=(), drm_missing=(), am_missing=(), framing="raw"):
+                mute_takes=(), drm_missing=(), am_missing=(), framing="raw",
+                frame_offset=FRAME_OFFSET):
     """Expected output words per slot of a segment and a summary of events."""
     settings = dict(DEFAULTS)
     settings.update(regs or {})
     slots = hops * HOP
     comp_i, comp_q, events = source_path(am_frames, drm_frames, slots, settings,
-                                         mute_takes, drm_missing, am_missing)
+                                         mute_takes, drm_missing, am_missing, frame_offset)
     play_i, play_q = run_blocks(comp_i, comp_q, hops, settings, iterations_per_hop, framing)
     words, saturated = polar_output(play_i, play_q, settings["delay"])
     events["envelope_saturated_slots"] = saturated

@@ -71,7 +71,8 @@ SCENARIOS = {
     "iter_change": {"hops": 5, "registers": {"iterations": 9}, "iterations_per_hop": [9, 9, 9, 3, 3],
                     "start": "soft reset after ITERATIONS = 9"},
     "drm_slip": {"hops": 4, "drm_missing": {40, 41}, "start": "rst_n release"},
-    "odd_frames": {"hops": 3, "first_frame": 33, "start": "soft reset with frame 33 next"},
+    "odd_frames": {"hops": 3, "first_frame": 33, "frame_offset": 1200,
+                   "start": "soft reset after 33 frames, inputs running"},
 }
 
 
@@ -84,7 +85,8 @@ def run_scenario(name):
         regs=setup.get("registers"),
         iterations_per_hop=setup.get("iterations_per_hop"),
         mute_takes=set(setup.get("mute_takes", ())),
-        drm_missing=setup.get("drm_missing", set()))
+        drm_missing=setup.get("drm_missing", set()),
+        frame_offset=setup.get("frame_offset", model.FRAME_OFFSET))
     return am, drm, result
 
 
@@ -109,7 +111,8 @@ def describe(name, setup, am, drm, result):
         "Segment start     %s" % setup["start"],
         "Hops compared     %d (%d slots, expected.hex)" % (hops, hops * model.HOP),
         "Frames            %d (am.hex, drm.hex)" % len(am),
-        "First frame       %d of the base stream" % setup.get("first_frame", 0),
+        "First frame       %d of the base stream, completes at T0 + %d"
+        % (setup.get("first_frame", 0), setup.get("frame_offset", model.FRAME_OFFSET)),
         "",
         "Registers",
     ]
@@ -123,8 +126,8 @@ def describe(name, setup, am, drm, result):
     if "mute_takes" in setup:
         takes = list(setup["mute_takes"])
         lines.append("  mute high for takes %d..%d (raised at T0 + %d, lowered at T0 + %d)"
-                     % (takes[0], takes[-1], model.TAKE_CYCLES * takes[0] - model.FRAME_OFFSET,
-                        model.TAKE_CYCLES * (takes[-1] + 1) - model.FRAME_OFFSET))
+                     % (takes[0], takes[-1], model.TAKE_CYCLES * takes[0] - model.TAKE_CYCLES // 2,
+                        model.TAKE_CYCLES * (takes[-1] + 1) - model.TAKE_CYCLES // 2))
     if "drm_missing" in setup:
         lines.append("  DRM frames %s not sent (their lines in drm.hex are skipped)"
                      % ", ".join(str(value) for value in sorted(setup["drm_missing"])))

@@ -407,7 +407,9 @@ module rochefort_tb;
 
   // Frame k completes (right-slot LSB clocked in) at i2s_base + 3600 + 2400 k
   // cycles. After rst_n the receiver leaves reset only with the bit clock, so
-  // three bit clocks with lrclk high lead the first frame.
+  // three bit clocks with lrclk high lead the first frame. A restart after a
+  // soft reset sends them as well, because the receiver may not have seen a
+  // bit clock since rst_n.
   task automatic i2s_stream(bit drm, int generation, int count, bit fast_first, realtime offset);
     realtime period;
     realtime complete;
@@ -754,7 +756,7 @@ module rochefort_tb;
     i2s_base          = predicted;
     first_frame_shift = real'(first_frame - FRAME_CYCLES) * core_period;
     if (frames_case != "")
-      i2s_start(frames, 1'b0);
+      i2s_start(frames, 1'b1);
 
     wait_until(edge_time - SPI_SETUP_NS - 31.0 * SPI_PERIOD_NS);
     restart_at_edge32(expected_case, slots);
@@ -922,9 +924,9 @@ module rochefort_tb;
   task automatic test_mute();
     start_by_rst_n(2.0 * RESET_MIN_NS, "mute", "mute", -1, 5 * 32 + 2, 1'b0);
     read_nmax();
-    wait_segment_cycle(TAKE_CYCLES * 40 - FRAME_CYCLES);
+    wait_segment_cycle(TAKE_CYCLES * 40 - TAKE_CYCLES / 2);
     mute = 1'b1;
-    wait_segment_cycle(TAKE_CYCLES * 72 - FRAME_CYCLES);
+    wait_segment_cycle(TAKE_CYCLES * 72 - TAKE_CYCLES / 2);
     mute = 1'b0;
     wait_compare();
     check_no_slip("mute end");
@@ -993,23 +995,28 @@ module rochefort_tb;
   // ==========================================================================
   task automatic test_drm_slip();
     logic [15:0] status;
+    int          slip_take;
 
+    // Take j pops frame j - 3, so the first missing frame underruns its take
     drm_skip_first    = 40;
     drm_skip_last     = 41;
+    slip_take         = drm_skip_first + PRIMING_TAKES;
     start_by_rst_n(2.0 * RESET_MIN_NS, "drm_slip", "drm_slip", -1, 4 * 32 + 2, 1'b0);
     read_nmax();
     reg_write(REG_IRQ_ENABLE, STATUS_SLIP_DRM);
 
-    wait_segment_cycle(TAKE_CYCLES * 41 + 600);
+    wait_segment_cycle(TAKE_CYCLES * (slip_take - 1) + 600);
     reg_read(REG_STATUS, status);
     check((status & (STATUS_SLIP_AM | STATUS_SLIP_DRM)) == 16'h0000,
-          $sformatf("STATUS 0x%04h before take 42", status));
-    check(flag_irq === 1'b0, "flag_irq set before take 42");
+          $sformatf("STATUS 0x%04h before take %0d", status, slip_take));
+    check(flag_irq === 1'b0, $sformatf("flag_irq set before take %0d", slip_take));
 
-    wait_segment_cycle(TAKE_CYCLES * 42 + 300);
+    wait_segment_cycle(TAKE_CYCLES * slip_take + 300);
     reg_read(REG_STATUS, status);
-    check((status & STATUS_SLIP_DRM) != 16'h0000, $sformatf("SLIP_DRM clear after take 42, STATUS 0x%04h", status));
-    check((status & STATUS_SLIP_AM) == 16'h0000, $sformatf("SLIP_AM set after take 42, STATUS 0x%04h", status));
+    check((status & STATUS_SLIP_DRM) != 16'h0000,
+          $sformatf("SLIP_DRM clear after take %0d, STATUS 0x%04h", slip_take, status));
+    check((status & STATUS_SLIP_AM) == 16'h0000,
+          $sformatf("SLIP_AM set after take %0d, STATUS 0x%04h", slip_take, status));
     check(flag_irq === 1'b1, "flag_irq clear with SLIP_DRM set and enabled");
     reg_write(REG_STATUS, STATUS_SLIP_DRM);
     check(flag_irq === 1'b0, "flag_irq set after clearing SLIP_DRM");
@@ -1048,6 +1055,7 @@ module rochefort_tb;
     start_by_rst_n(2.0 * RESET_MIN_NS, "workload", "workload", (HOP_CYCLES + 29000) / SLOT_CYCLES,
                    2 * 32, 1'b0);
     read_nmax();
+    shadow_reset();
     edge_time = segment_time(HOP_CYCLES + 30000);
     start_by_soft_reset(edge_time, "workload", "workload", (3 * HOP_CYCLES + 400) / SLOT_CYCLES - 2,
                         4 * 32);
@@ -1061,7 +1069,8 @@ module rochefort_tb;
     start_by_soft_reset(0.0, "workload", "workload", (HOP_CYCLES + 2300) / SLOT_CYCLES,
                         33 + 3 * 32 + 2);
     check_odd_frames_inputs();
-    planned_t0 = i2s_base + real'(33 * TAKE_CYCLES) * core_period;
+    // Frames run on, so frame 33 completes 1200 cycles into the new segment
+    planned_t0 = i2s_base + real'(FRAME_CYCLES + 33 * TAKE_CYCLES - ODD_FRAME_CYCLES) * core_period;
     edge_time  = next_core_edge(planned_t0 - soft_latency * core_period) + 0.4 * core_period;
     wait_until(edge_time - SPI_SETUP_NS - 31.0 * SPI_PERIOD_NS);
     restart_at_edge32("odd_frames", -1);
@@ -1233,9 +1242,10 @@ module rochefort_tb;
     reg_write(REG_CLIP_FLOOR, 16'd900);
     fork
       begin
+        // The soft reset stops out_clk a few cycles after edge 32
         @(spi_edge32_event);
-        #(8.4 * core_period);
         monitor_state     = MONITOR_OFF;
+        #(8.4 * core_period);
         rst_n             = 1'b0;
         reset_assert_time = $realtime;
       end

@@ -56,13 +56,15 @@ package rochefort_tb_pkg;
   // ==========================================================================
   // Hop timer, in core cycles
   // ==========================================================================
-  localparam int SLOT_CYCLES     = 75;
-  localparam int HOP_SLOTS       = 1024;
-  localparam int HOP_CYCLES      = 76800;
-  localparam int TAKE_CYCLES     = 2400;
-  localparam int FRAME_CYCLES    = 3600;
-  localparam int LOAD_CYCLES     = 800;
-  localparam int FRAME_TOLERANCE = 150;
+  localparam int SLOT_CYCLES      = 75;
+  localparam int HOP_SLOTS        = 1024;
+  localparam int HOP_CYCLES       = 76800;
+  localparam int TAKE_CYCLES      = 2400;
+  localparam int FRAME_CYCLES     = 3600;
+  localparam int PRIMING_TAKES    = 3;
+  localparam int ODD_FRAME_CYCLES = 1200;
+  localparam int LOAD_CYCLES      = 800;
+  localparam int FRAME_TOLERANCE  = 150;
 
   // ==========================================================================
   // Figure limits
