@@ -44,7 +44,7 @@ module fft_butterfly (
     // ------------------------------------------------------------------------
     // Stage 1: input shift
     // ------------------------------------------------------------------------
-    function [15:0] shift_round;
+    function automatic [15:0] shift_round;
         input [15:0] value;
         input [1:0]  shift;
         reg   signed [16:0] wide;
@@ -320,7 +320,7 @@ module fft_butterfly (
     wire signed [22:0] v3i = product_3i;
 
     // Bin of a point: radix-4 digits reversed, radix-2 digit on top
-    function masked_bin;
+    function automatic masked_bin;
         input [10:0] point;
         input [11:0] low;
         input [11:0] high;
@@ -401,7 +401,7 @@ module fft_butterfly (
     wire [3:0]  right_amount  = scale_down ? scale_right : 4'd15 - left_amount;
     wire signed [21:0] scale_bias = scale_down ? (22'sd1 <<< (scale_right - 4'd1)) : 22'sd0;
 
-    function [15:0] scale_saturate;
+    function automatic [15:0] scale_saturate;
         input signed [20:0] value;
         input               down;
         input               any;

@@ -61,14 +61,14 @@ module fft_engine #(
     localparam LOAD_WRITE_DRAIN  = FRM_LOAD_LATENCY + LANE_LATENCY + WRITE_LATENCY;
     localparam LOAD_DRAIN        = (LOAD_WRITE_DRAIN > READ_LATENCY) ? LOAD_WRITE_DRAIN : READ_LATENCY + 1;
 
-    function [1:0] bank_of;
+    function automatic [1:0] bank_of;
         input [10:0] point;
         begin
             bank_of = point[0] + point[2:1] + point[4:3] + point[6:5] + point[8:7] + point[10:9];
         end
     endfunction
 
-    function [14:0] unsigned_part;
+    function automatic [14:0] unsigned_part;
         input [15:0] value;
         begin
             unsigned_part = value[14:0] ^ {15{value[15]}};
@@ -125,17 +125,17 @@ module fft_engine #(
     wire signed [6:0] next_scale = $signed({1'b0, next_sum}) - 7'sd11;
 
     // Write lanes feed the headroom union
-    reg [3:0]   lane_valid;
-    reg [43:0]  lane_point;
-    reg [127:0] lane_data;
+    reg [3:0]   write_lane_valid;
+    reg [43:0]  write_lane_point;
+    reg [127:0] write_lane_data;
     reg [14:0]  lane_union;
 
     always @(*) begin
         lane_union = 15'd0;
         for (lane = 0; lane < 4; lane = lane + 1)
-            if (lane_valid[lane])
-                lane_union = lane_union | unsigned_part(lane_data[32*lane+16 +: 16])
-                                        | unsigned_part(lane_data[32*lane +: 16]);
+            if (write_lane_valid[lane])
+                lane_union = lane_union | unsigned_part(write_lane_data[32*lane+16 +: 16])
+                                        | unsigned_part(write_lane_data[32*lane +: 16]);
     end
 
     wire drain_end = drain_count == 6'd1;
@@ -301,14 +301,14 @@ module fft_engine #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lane_valid <= 4'd0;
-            lane_point <= 44'd0;
-            lane_data  <= 128'd0;
+            write_lane_valid <= 4'd0;
+            write_lane_point <= 44'd0;
+            write_lane_data  <= 128'd0;
         end else begin
-            lane_valid <= pass_active ? source_valid : 4'd0;
+            write_lane_valid <= pass_active ? source_valid : 4'd0;
             if (pass_active) begin
-                lane_point <= source_point;
-                lane_data  <= source_data;
+                write_lane_point <= source_point;
+                write_lane_data  <= source_data;
             end
         end
     end
@@ -321,23 +321,23 @@ module fft_engine #(
 
     always @(*) begin
         for (lane = 0; lane < 4; lane = lane + 1)
-            lane_bank[2*lane +: 2] = bank_of(lane_point[11*lane +: 11]);
+            lane_bank[2*lane +: 2] = bank_of(write_lane_point[11*lane +: 11]);
 
         write_valid_bank = 4'd0;
         write_word_bank  = 36'd0;
         write_data_bank  = 128'd0;
         for (bank = 0; bank < 4; bank = bank + 1)
             for (lane = 0; lane < 4; lane = lane + 1)
-                if (lane_valid[lane] && lane_bank[2*lane +: 2] == bank) begin
+                if (write_lane_valid[lane] && lane_bank[2*lane +: 2] == bank) begin
                     write_valid_bank[bank]         = 1'b1;
-                    write_word_bank[9*bank +: 9]   = write_word_bank[9*bank +: 9] | lane_point[11*lane +: 9];
-                    write_data_bank[32*bank +: 32] = write_data_bank[32*bank +: 32] | lane_data[32*lane +: 32];
+                    write_word_bank[9*bank +: 9]   = write_word_bank[9*bank +: 9] | write_lane_point[11*lane +: 9];
+                    write_data_bank[32*bank +: 32] = write_data_bank[32*bank +: 32] | write_lane_data[32*lane +: 32];
                 end
 
         write_conflict = 1'b0;
         for (lane = 1; lane < 4; lane = lane + 1)
             for (bank = 0; bank < lane; bank = bank + 1)
-                if (lane_valid[lane] && lane_valid[bank] &&
+                if (write_lane_valid[lane] && write_lane_valid[bank] &&
                     lane_bank[2*lane +: 2] == lane_bank[2*bank +: 2])
                     write_conflict = 1'b1;
     end
