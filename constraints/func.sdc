@@ -54,6 +54,9 @@ set_timing_derate -late 1.05 -net_delay
 set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
 
+# The kit's cells drive at most eight pins, which repair keeps to
+set_max_fanout 8 [current_design]
+
 # ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------
@@ -119,7 +122,10 @@ set_input_delay -clock drm_bclk -min 0.0 [get_ports {i2s_drm_lrclk i2s_drm_sdata
 # rst_n asserts asynchronously and is released through synchronizers, and mute
 # enters through a two-flop synchronizer. Both are bounded to one core period
 # so that a change reaches every synchronizer within one cycle.
-set_max_delay $core_period -from [get_ports {rst_n mute}]
+# The zero input delay only names the clock that the bound counts against;
+# without it the mute synchronizer's first stage reads as unconstrained.
+set_input_delay 0.0 -clock core_clk [get_ports {rst_n mute}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n mute}]
 set_false_path -hold -from [get_ports {rst_n mute}]
 
 # The flags are static levels that the board reads without a clock. The bound
@@ -130,6 +136,13 @@ set_false_path -hold -to [get_ports {flag_overload flag_irq}]
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
+
+# scan_en is held low, so no flop takes its scan input in this mode. The
+# chains still join unrelated clocks, so the scan inputs keep the crossings'
+# bound of one core period, and the scan modes time them in full.
+set scan_data [get_pins -hierarchical */SCD]
+set_max_delay $core_period -ignore_clock_latency -to $scan_data
+set_false_path -hold -to $scan_data
 
 # The scan ports carry nothing while scan_en is low. They are timed at the pin
 # against the core clock with no board budget, and at 40 ns in the scan modes.

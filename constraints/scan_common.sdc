@@ -37,6 +37,9 @@ set_timing_derate -late 1.05 -net_delay
 set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
 
+# The kit's cells drive at most eight pins, which repair keeps to
+set_max_fanout 8 [current_design]
+
 # ----------------------------------------------------------------------------
 # Ports, against the scan clock
 # ----------------------------------------------------------------------------

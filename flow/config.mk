@@ -55,7 +55,17 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.55
-export GPL_TIMING_DRIVEN     = 0
+# Synthesis buffers are dropped at the floorplan, because they were chosen
+# before the cells had places. Repair after placement builds the buffer
+# trees of the resets, scan_en and the other wide nets.
+export REMOVE_ABC_BUFFERS = 1
+
+export PLACE_DENSITY          = 0.55
+
+# Timing weights the nets but leaves the netlist alone. Its own buffering
+# strung the reset and scan_en loads into chains of 50 buffers, which repair
+# after placement does not undo.
+export GPL_TIMING_DRIVEN      = 1
+export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scan_stitch.tcl

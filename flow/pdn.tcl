@@ -32,10 +32,18 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
+# Metal5 runs parallel to the Metal1 rails. Each strap is centred midway
+# between two rails (offset 1.5 rows, spacing 10 rows less its width), because
+# a strap lying on a rail blocks that rail's via stacks to TopMetal1 and
+# leaves the rail pieces between the macros unconnected.
+add_pdn_stripe -grid core_grid -layer Metal5 -width 2.0 -spacing 35.8 -pitch 75.6 -offset 5.67 \
+    -starts_with POWER -extend_to_core_ring
+
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------

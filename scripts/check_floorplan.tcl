@@ -5,16 +5,7 @@
 # Run as: FLOORPLAN_DEF=placed.def openroad -exit scripts/check_floorplan.tcl
 # Exits 1 on any finding.
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/sg13g2_io.lef
-read_lef $platform/lef/bondpad_70x70.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-read_def $::env(FLOORPLAN_DEF)
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -105,6 +96,13 @@ foreach {name orientation} $expected_orientation {
     if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
         fail "$name leaves the core"
     }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail "$name is [$inst getPlacementStatus], not fixed"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % 5 || $y % 5} {
+        fail "$name lies off the 5 nm manufacturing grid"
+    }
 }
 if {[array size macro] == 12} {
     foreach index {0 1 2 3} {
@@ -156,6 +154,46 @@ foreach inst [$block getInsts] {
     }
 }
 if {$open_supply > 1} { fail "$open_supply supply pins in all are not on a supply net" }
+
+# Every grid shape reaches the pads. Cells are not judged here, because at
+# global placement they are not on their rows yet.
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -floorplanning} result] || !$result} {
+        fail "the $net grid has shapes that reach no supply pad"
+    }
+}
+
+# Each SRAM takes both supplies from Metal5 straps through vias on its
+# Metal4 pins
+set via_boxes {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getTechVia]
+            if {$via eq "NULL"} { set via [$box getBlockVia] }
+            if {[[$via getBottomLayer] getName] eq "Metal4"} {
+                lappend via_boxes [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach net {VDD VSS} { set count($net) 0 }
+    foreach entry $via_boxes {
+        lassign $entry net x1 y1 x2 y2
+        if {$x1 >= [$box xMin] && $x2 <= [$box xMax] && $y1 >= [$box yMin] && $y2 <= [$box yMax]} {
+            incr count($net)
+        }
+    }
+    foreach net {VDD VSS} {
+        if {$count($net) == 0} {
+            fail "[$inst getName] has no Metal4 to Metal5 via on $net"
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Pads
@@ -269,12 +307,42 @@ foreach inst [$block getInsts] {
         fail "[$inst getName] is a flop without scan"
     }
 }
-set enable_net [[pad_pin $block scan_en p2c] getNet]
-foreach inst $scan_flops {
-    if {[[$inst findITerm SCE] getNet] ne $enable_net} {
-        fail "[$inst getName] does not take scan_en"
+# Repair may put buffers and inverter pairs on scan_en and between the
+# links of a chain, so nets are followed through them. Each reached pin
+# comes with the number of inverters passed.
+proc reached_pins {net {inversions 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^sg13g2_(buf|inv)_\d+$} [$master getName] -> kind]} {
+            set output [[$iterm getInst] findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+            if {[$output getNet] ne "NULL"} {
+                set step [expr {$kind eq "inv" ? 1 : 0}]
+                lappend found {*}[reached_pins [$output getNet] [expr {$inversions + $step}]]
+            }
+        } else {
+            lappend found [list $iterm $inversions]
+        }
+    }
+    return $found
+}
+
+set enable_pins {}
+foreach entry [reached_pins [[pad_pin $block scan_en p2c] getNet]] {
+    lassign $entry iterm inversions
+    if {[[$iterm getMTerm] getName] eq "SCE" && $inversions % 2 == 0} {
+        dict set enable_pins [[$iterm getInst] getName] 1
     }
 }
+set missing 0
+foreach inst $scan_flops {
+    if {![dict exists $enable_pins [$inst getName]]} {
+        if {!$missing} { fail "[$inst getName] does not take scan_en" }
+        incr missing
+    }
+}
+if {$missing > 1} { fail "$missing scan flops in all do not take scan_en" }
 
 set lengths {}
 set chained 0
@@ -282,17 +350,21 @@ for {set chain 0} {$chain < 4} {incr chain} {
     set net [[pad_pin $block "scan_in\[$chain\]" p2c] getNet]
     set end [pad_pin $block "scan_out\[$chain\]" c2p]
     set length 0
-    while {$net ne "NULL" && $net ne [$end getNet]} {
+    set reached_end 0
+    while {$net ne "NULL"} {
         set next ""
-        foreach iterm [$net getITerms] {
+        foreach entry [reached_pins $net] {
+            lassign $entry iterm inversions
+            if {$inversions % 2} continue
             if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
+            if {$iterm eq $end} { set reached_end 1 }
         }
-        if {$next eq ""} break
+        if {$reached_end || $next eq ""} break
         incr length
         set net [[$next findITerm Q] getNet]
         if {$length > [llength $scan_flops]} break
     }
-    if {$net eq "NULL" || $net ne [$end getNet]} {
+    if {!$reached_end} {
         fail "scan chain $chain does not reach scan_out\[$chain\] ($length flops followed)"
     }
     lappend lengths $length
