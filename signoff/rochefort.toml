@@ -57,3 +57,50 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Ports without a budget in the functional mode
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.0]
+
+# ----------------------------------------------------------------------------
+# Board-loaded pad pins
+# ----------------------------------------------------------------------------
+# The 10 pF board load lies beyond the output pad's Liberty capacitance limit
+# (2.1 pF at the slow corner) but inside its delay tables, which reach 15 pF.
+[[timing.macro_pin]]
+name   = [
+    "u_pad_e_out_data_0/pad",
+    "u_pad_e_out_data_1/pad",
+    "u_pad_e_out_data_2/pad",
+    "u_pad_e_out_data_3/pad",
+    "u_pad_e_out_data_4/pad",
+    "u_pad_e_out_data_5/pad",
+    "u_pad_e_out_data_6/pad",
+    "u_pad_e_out_data_7/pad",
+    "u_pad_e_out_data_8/pad",
+    "u_pad_e_out_data_9/pad",
+    "u_pad_e_out_data_10/pad",
+    "u_pad_e_out_data_11/pad",
+    "u_pad_e_out_data_12/pad",
+    "u_pad_e_out_data_13/pad",
+    "u_pad_n_out_clk/pad",
+    "u_pad_n_out_strobe/pad",
+    "u_pad_n_out_sel/pad",
+    "u_pad_n_flag_overload/pad",
+    "u_pad_n_flag_irq/pad",
+    "u_pad_s_spi_miso/pad",
+    "u_pad_s_scan_out_0/pad",
+    "u_pad_s_scan_out_1/pad",
+    "u_pad_s_scan_out_2/pad",
+    "u_pad_s_scan_out_3/pad",
+]
+reason = "output pad driving the 10 pF board load, held to its delay tables"
