@@ -13,8 +13,10 @@ Rochefort-CFR design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second review of the plan later found two more
 cases (R10 and R11), and their fixes changed the block framing and the soft
-reset. Each finding is a row of the table below, with its fix and the run or
-check that covers it, named as in the specification, section 12.
+reset. Four faults found during design and verification follow them (R12 to
+R15). Each finding is a row of the table below, with its fix and the run or
+check that covers it, named as in the specification, section 12, or by its
+run record.
 
 ====  ====================================  ========  ====================================  ================
 ID    Failing case                          Severity  Fix                                   Covered by
@@ -69,4 +71,25 @@ R11   A soft reset cleared the core's copy  medium    The core's toggle synchron
       of an I2S frame toggle. After an odd            edge-detect flops are kept out of
       number of frames the core then saw a            the soft reset, and frames reported
       false frame and took torn data.                 during it are discarded.
+R12   With the mask at the occupied bins    high      Four guard bins on each side, with    model check
+      alone (−6 to 20), a steady tone that            reset values of −10 and 24 for        (block framing)
+      clips nowhere left the chip with                ``MASK_LOW`` and ``MASK_HIGH``. The
+      about 160 LSB of in-band error,                 error is then about 57 LSB, the
+      because the block taper spreads                 level of the fixed-point arithmetic.
+      every tone over about four bins.
+R13   The plan's estimate of 32,000 cells   medium    One clip lane (59,700 logic cells)    workload
+      was missed by a factor of two. The              and nine iterations of 8,427 cycles.  (iteration
+      transform engine alone took 37,900              The outline grows with the area.      figures), sizing
+      cells and two clip lanes 15,100.                                                      run
+R14   ``bank_of`` in the transform engine   medium    Functions declared automatic, so      sign-off mutant
+      was a static function called from               that each call has its own            check (build)
+      two processes. One RTL reader made              arguments.
+      its argument a single net, which
+      joined two lanes and stopped the
+      mutant build.
+R15   The testbench completed frame 0 of    low       The testbench completes frame i at    workload
+      each I2S input 1,200 cycles after               3,600 + 2,400 i cycles after the hop
+      the hop timer started. The frame had            timer starts (the specification,
+      begun while the receivers were still            section 12).
+      in reset, and they dropped it.
 ====  ====================================  ========  ====================================  ================
