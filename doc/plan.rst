@@ -705,31 +705,33 @@ The core is square, and its side follows from a starting utilization of 53%. The
 utilization is the cell area of the netlist entering the floorplan, with scan
 flops, plus the macro area, divided by the core area less the keep-out. The
 derivation uses the figures of the table below. They are derived again from the
-synthesized netlist, and the outline is fixed at RTL freeze.
+synthesized netlist by the floorplan script, and the outline is fixed at RTL
+freeze.
 
 ==========================  ==============  ========================================
 Item                        Value           Source
 ==========================  ==============  ========================================
 Bank macros                 0.638 mm²       8 of 416.64 x 191.34 um, macro LEF
 Hop buffer macros           0.603 mm²       4 of 685.49 x 219.77 um, macro LEF
-Standard cells              0.75 mm²        Estimate with scan flops, before
-                                            synthesis
+Standard cells              1.08 mm²        Synthesized netlist with one clip
+                                            lane, flops at scan-flop area
 Keep-out                    0.09 mm²        300 x 300 um at the south-west corner
 Starting utilization        53%             Requirement
-Core side                   1,960 um        Derived below
+Core side                   2,113.44 um     Derived below
 Pad ring inset              140 um          Seal ring offset 70 um and bond pad 70
                                             um
 Pad depth                   180 um          Pad LEF
 Core ring and clearance     40 um           Each side
-Die side                    2,680 um        Derived below
+Die side                    2,839.20 um     Derived below
 ==========================  ==============  ========================================
 
-The core side S solves (0.75 + 1.24) mm² / (S² − 0.09 mm²) = 0.53, which gives S
-= 1,961 um, used as 1,960 um. The pad ring places the pad cells 140 um inside
-the die edge and is 180 um deep, and the core ring and clearance take 40 um more
-on each side. The die is therefore S + 2 × 360 um = 2,680 um. At 2,680 um the
-ring leaves 2,040 um inside it for the 1,960 um core, and each side holds its 16
-pads of 80 um between two 180 um corner cells.
+The core side S solves (1.08 + 1.24) mm² / (S² − 0.09 mm²) = 0.53, which gives
+S = 2,112 um, rounded up to the row and site grid as 2,113.44 um (run place-1).
+The plan's estimate of 0.75 mm² of cells gave 1,960 um. The pad ring places the
+pad cells 140 um inside the die edge and is 180 um deep, and the core ring and
+clearance take 40 um more on each side. The die is therefore S + 2 × 360 um,
+rounded to the 30.24 um grid as S + 2 × 362.88 um = 2,839.20 um. Each side holds
+its 16 pads of 80 um between two 180 um corner cells.
 
 The south-west 300 x 300 um of the core is a hard keep-out for cells and macros.
 
@@ -742,7 +744,7 @@ Metal2 along one long edge and the supply pins on Metal4 run upright. Set A is a
 row along the north edge (R0, pins facing south). Set B is a row along the south
 edge (MX, pins facing north), except ``bank_b0``, which the keep-out displaces
 to sit above it at the west end. Four banks and three 40 um gaps need 1,787 um,
-which leaves about 85 um at each end of the 1,960 um side.
+which leaves about 160 um at each end of the 2,113 um side.
 
 The hop buffers form two facing pairs in the middle band, with the upper macro
 in R0 and the lower in MX. The ``hop_in`` pair is at the west end and the
