@@ -85,7 +85,8 @@
       "+test=drm_slip",
       "+test=soft_reset",
       "+test=spi",
-      "+test=resets"
+      "+test=resets",
+      "+test=clip_limits"
     ],
     "timescale": "1ns/1ps"
   },

@@ -284,6 +284,21 @@ def clip_pass(re, im, regs, first):
     return clip_lane(p, re, im, regs["clip_peak"], regs["clip_floor"], first)
 
 
+def clip_scaling(re, im, regs):
+    """Scaled clip-region points per k = clz32(s) >> 1, to the floor and to the peak."""
+    p = np.arange(POINTS)
+    re = np.asarray(re, dtype=np.int64)
+    im = np.asarray(im, dtype=np.int64)
+    s = re * re + im * im
+    region = (p >= 512) & (p <= 1567)
+    over = region & (s > regs["clip_peak"] ** 2)
+    under = region & ~over & (s < regs["clip_floor"] ** 2)
+    k = clz32(np.maximum(s, 1)) >> 1
+    floor_counts = np.bincount(k[under & (s > 0)], minlength=16)
+    peak_counts = np.bincount(k[over], minlength=16)
+    return floor_counts, peak_counts, int((under & (s == 0)).sum())
+
+
 # ----------------------------------------------------------------------------
 # Transform passes
 # ----------------------------------------------------------------------------
@@ -407,6 +422,8 @@ def transform(re, im, regs, trace=None):
 
 def iteration(re, im, regs, first, trace=None):
     """One clip, FFT, mask and IFFT iteration on a block."""
+    if trace is not None:
+        trace.append(("clip",) + clip_scaling(re, im, regs))
     re, im = clip_pass(re, im, regs, first)
     return transform(re, im, regs, trace)
 
@@ -530,14 +547,14 @@ def carried_iteration(re, im, regs, trace=None):
 
 def run_segment(am_frames, drm_frames, hops, regs=None, iterations_per_hop=None,
                 mute_takes=(), drm_missing=(), am_missing=(), framing="raw",
-                frame_offset=FRAME_OFFSET):
+                frame_offset=FRAME_OFFSET, trace=None):
     """Expected output words per slot of a segment and a summary of events."""
     settings = dict(DEFAULTS)
     settings.update(regs or {})
     slots = hops * HOP
     comp_i, comp_q, events = source_path(am_frames, drm_frames, slots, settings,
                                          mute_takes, drm_missing, am_missing, frame_offset)
-    play_i, play_q = run_blocks(comp_i, comp_q, hops, settings, iterations_per_hop, framing)
+    play_i, play_q = run_blocks(comp_i, comp_q, hops, settings, iterations_per_hop, framing, trace)
     words, saturated = polar_output(play_i, play_q, settings["delay"])
     events["envelope_saturated_slots"] = saturated
     return {

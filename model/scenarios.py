@@ -18,6 +18,7 @@ FRAMES_PER_HOP = model.HOP // model.TAKE_SLOTS
 SPARE_FRAMES = 8
 TONE_SEED = 105
 TONE_COUNT = 12
+SWEEP_OCTAVES_PER_FRAME = 1.72
 
 
 # ----------------------------------------------------------------------------
@@ -51,9 +52,31 @@ def drm_stream(count):
     return i_part, q_part
 
 
-def frames(first, count):
+def sweep_stream(count):
+    """Complex tone whose magnitude doubles every 0.58 frame up to full scale, 24-bit I and Q.
+
+    The magnitude rises from 1 LSB of the 16-bit sample in frame 0 to the
+    corner of the 16-bit square (46341) in frame 9 and stays there, while the
+    phase turns by a sixteenth of a turn per frame. At CARRIER_LEVEL = 0 the
+    AM gain is zero as well, so the composite follows this stream alone and
+    the first iteration of the first block meets every leading-zero pair of
+    the squared magnitude.
+    """
+    frame = np.arange(count)
+    magnitude = np.minimum(2.0 ** (SWEEP_OCTAVES_PER_FRAME * frame), 46341.0) * 256.0
+    angle = np.pi / 4.0 + 2.0 * np.pi * frame / 16.0
+    limit = (1 << 23) - 1
+    i_part = np.clip(np.floor(magnitude * np.cos(angle) + 0.5), -limit - 1, limit).astype(np.int64)
+    q_part = np.clip(np.floor(magnitude * np.sin(angle) + 0.5), -limit - 1, limit).astype(np.int64)
+    return i_part, q_part
+
+
+def frames(first, count, drm="base"):
     am = am_stream(first + count)[first:]
-    i_part, q_part = drm_stream(first + count)
+    if drm == "sweep":
+        i_part, q_part = sweep_stream(first + count)
+    else:
+        i_part, q_part = drm_stream(first + count)
     drm = ((i_part[first:] & 0xFFFFFF) << 24) | (q_part[first:] & 0xFFFFFF)
     return am & 0xFFFFFF, drm
 
@@ -73,21 +96,49 @@ SCENARIOS = {
     "drm_slip": {"hops": 4, "drm_missing": {40, 41}, "start": "rst_n release"},
     "odd_frames": {"hops": 3, "first_frame": 33, "frame_offset": 1200,
                    "start": "soft reset after 33 frames, inputs running"},
+    "clip_limits": {"hops": 3, "drm": "sweep",
+                    "registers": {"carrier_level": 0, "drm_level": 65535, "clip_peak": 9000,
+                                  "clip_floor": 6000},
+                    "start": "soft reset after the level and clip registers are written"},
 }
 
 
 def run_scenario(name):
     setup = SCENARIOS[name]
     hops = setup["hops"]
-    am, drm = frames(setup.get("first_frame", 0), hops * FRAMES_PER_HOP + SPARE_FRAMES)
+    am, drm = frames(setup.get("first_frame", 0), hops * FRAMES_PER_HOP + SPARE_FRAMES,
+                     setup.get("drm", "base"))
+    trace = []
     result = model.run_segment(
         am, drm, hops,
         regs=setup.get("registers"),
         iterations_per_hop=setup.get("iterations_per_hop"),
         mute_takes=set(setup.get("mute_takes", ())),
         drm_missing=setup.get("drm_missing", set()),
-        frame_offset=setup.get("frame_offset", model.FRAME_OFFSET))
+        frame_offset=setup.get("frame_offset", model.FRAME_OFFSET),
+        trace=trace)
+    result["trace"] = trace
     return am, drm, result
+
+
+def compared_clip_scaling(trace, hops):
+    """Clip scaling counts of the blocks whose result is played within the segment.
+
+    The block loaded in hop h is played in hop h + 1, so blocks 1..hops-2
+    count. Returns the first iteration's counts and the counts of all
+    iterations, each as (floor per k, peak per k, zero-magnitude floor points).
+    """
+    first = [np.zeros(16, dtype=np.int64), np.zeros(16, dtype=np.int64), 0]
+    every = [np.zeros(16, dtype=np.int64), np.zeros(16, dtype=np.int64), 0]
+    hop, number = 0, 0
+    for entry in trace:
+        if entry[0] == "iteration":
+            hop, number = entry[1], entry[2]
+        elif entry[0] == "clip" and hop <= hops - 2:
+            for totals in ([first, every] if number == 0 else [every]):
+                for index in range(3):
+                    totals[index] = totals[index] + entry[1 + index]
+    return first, every
 
 
 # ----------------------------------------------------------------------------
@@ -111,8 +162,9 @@ def describe(name, setup, am, drm, result):
         "Segment start     %s" % setup["start"],
         "Hops compared     %d (%d slots, expected.hex)" % (hops, hops * model.HOP),
         "Frames            %d (am.hex, drm.hex)" % len(am),
-        "First frame       %d of the base stream, completes at T0 + %d"
-        % (setup.get("first_frame", 0), setup.get("frame_offset", model.FRAME_OFFSET)),
+        "First frame       %d of the %s stream, completes at T0 + %d"
+        % (setup.get("first_frame", 0), "sweep" if setup.get("drm") == "sweep" else "base",
+           setup.get("frame_offset", model.FRAME_OFFSET)),
         "",
         "Registers",
     ]
@@ -139,6 +191,18 @@ def describe(name, setup, am, drm, result):
             lines.append("  %s at T0 + %d: %s" % (key.replace("fifo_", "").upper(), cycle, text))
     lines.append("  composite overload in %d slots" % len(events["overload_slots"]))
     lines.append("  envelope saturation in %d played samples" % len(events["envelope_saturated_slots"]))
+    if "drm" in setup:
+        first, every = compared_clip_scaling(result["trace"], hops)
+        lines += [
+            "",
+            "Clip scaling in the played blocks, points per k = clz32(s) >> 1",
+            "  k                 " + " ".join("%5d" % k for k in range(16)),
+            "  floor, first      " + " ".join("%5d" % value for value in first[0]),
+            "  peak, first       " + " ".join("%5d" % value for value in first[1]),
+            "  floor, all        " + " ".join("%5d" % value for value in every[0]),
+            "  peak, all         " + " ".join("%5d" % value for value in every[1]),
+            "  zero magnitude    %d in the first iteration, %d in all" % (first[2], every[2]),
+        ]
     envelope = words >> 14
     lines += [
         "",

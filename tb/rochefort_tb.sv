@@ -74,6 +74,7 @@ module rochefort_tb;
   real     period_ns = 8.6806;
   realtime core_half;
   realtime core_period;
+  bit      core_clock_held = 1'b0;
   realtime bit_period;
   int      error_count = 0;
   int      check_count = 0;
@@ -232,7 +233,7 @@ module rochefort_tb;
         relative_cycle++;
         check_output_cycle(1'b0);
       end
-      default: ;
+      default:       ;
     endcase
   end
 
@@ -326,6 +327,7 @@ module rochefort_tb;
   int          abrupt_below = 0;
   int          streams_active = 0;
   realtime     i2s_release;
+  realtime     core_release;
   realtime     first_frame_shift = 0.0;
   int          drm_skip_first = -1;
   int          drm_skip_last = -1;
@@ -715,7 +717,14 @@ module rochefort_tb;
     wait_until(reset_assert_time + width);
     rst_n       = 1'b1;
     i2s_release = $realtime;
-    predicted   = next_core_edge(i2s_release) + rst_latency * core_period;
+
+    // A core clock held through the reset restarts three periods after the release
+    if (core_clock_held) begin
+      #(3.0 * core_period);
+      core_clock_held = 1'b0;
+    end
+    core_release = $realtime;
+    predicted    = next_core_edge(core_release) + rst_latency * core_period;
     i2s_base    = predicted;
     shadow_reset();
     if (frames_case != "")
@@ -730,7 +739,7 @@ module rochefort_tb;
       end
       wait_t0(predicted, "rst_n");
     join
-    rst_latency = int'($rtoi((t0_time - next_core_edge(i2s_release)) / core_period + 0.5));
+    rst_latency = int'($rtoi((t0_time - next_core_edge(core_release)) / core_period + 0.5));
     $display("[%0.1f ns] T0 %0d cycles after rst_n release", $realtime, rst_latency);
     i2s_base = t0_time;
   endtask
@@ -1183,6 +1192,7 @@ module rochefort_tb;
     logic [15:0] unused;
     logic [15:0] value;
     realtime     edge_time;
+    int          latency;
     int          compare = 2 * HOP_SLOTS + 40;
 
     // rst_n in each core cycle of a write's transfer into the core
@@ -1257,7 +1267,59 @@ module rochefort_tb;
     start_by_rst_n(RESET_MIN_NS, "workload", "workload", compare, 3 * 32, 1'b1);
     check_control_registers("after all resets together");
     wait_compare();
+
+    // rst_n with clk_core stopped in the middle of a soft reset pulse. The
+    // pin reset needs no clock edge, so the datapath must start exactly as
+    // many cycles after the release as with the clock running.
+    latency = rst_latency;
+    fork
+      begin
+        @(spi_edge32_event);
+        monitor_state = MONITOR_OFF;
+        #(10.4 * core_period);
+        core_clock_held = 1'b1;
+        #(2.0 * core_period);
+        rst_n             = 1'b0;
+        reset_assert_time = $realtime;
+      end
+    join_none
+    spi_frame(1'b0, REG_CONTROL, CONTROL_SOFT_RESET, unused, cs_rise_default);
+    check(rst_n === 1'b0 && clk_core === 1'b0, "rst_n not asserted with clk_core stopped");
+    start_by_rst_n(RESET_MIN_NS, "workload", "workload", compare, 3 * 32, 1'b0);
+    check(rst_latency == latency,
+          $sformatf("T0 %0d cycles after rst_n with clk_core stopped, %0d with it running", rst_latency,
+                    latency));
+    check_control_registers("after rst_n with clk_core stopped");
+    wait_compare();
     check_no_slip("resets end");
+  endtask
+
+  // ==========================================================================
+  // clip_limits
+  // ==========================================================================
+  // At CARRIER_LEVEL = 0 the composite is the DRM sweep alone, so floor and
+  // peak scaling meet every leading-zero pair of the squared magnitude.
+  task automatic test_clip_limits();
+    logic [15:0] status;
+
+    power_up();
+    reg_write(REG_CARRIER_LEVEL, 16'd0);
+    reg_write(REG_DRM_LEVEL, 16'd65535);
+    reg_write(REG_CLIP_PEAK, 16'd9000);
+    reg_write(REG_CLIP_FLOOR, 16'd6000);
+    check_control_registers("clip_limits registers");
+    reg_write(REG_STATUS, 16'h000F);
+
+    start_by_soft_reset(0.0, "clip_limits", "clip_limits", -1, 3 * 32 + 2);
+    wait_compare();
+
+    // The sweep drives the composite into saturation
+    reg_read(REG_STATUS, status);
+    check((status & STATUS_OVERLOAD) != 16'h0000,
+          $sformatf("OVERLOAD clear after a saturating composite, STATUS 0x%04h", status));
+    check((status & (STATUS_SLIP_AM | STATUS_SLIP_DRM)) == 16'h0000,
+          $sformatf("clip_limits end: STATUS 0x%04h shows a slip", status));
+    check_overload_flag(status);
   endtask
 
   // ==========================================================================
@@ -1274,19 +1336,23 @@ module rochefort_tb;
     $display("test %s, core clock %0.3f ns", test_name, core_period);
 
     case (test_name)
-      "workload":   watchdog_ns = 7.0 * HOP_CYCLES * core_period;
-      "delay":      watchdog_ns = 8.0 * HOP_CYCLES * core_period;
-      "mute":       watchdog_ns = 6.0 * HOP_CYCLES * core_period;
-      "iterations": watchdog_ns = 10.0 * HOP_CYCLES * core_period;
-      "drm_slip":   watchdog_ns = 5.0 * HOP_CYCLES * core_period;
-      "soft_reset": watchdog_ns = 13.0 * HOP_CYCLES * core_period;
-      "spi":        watchdog_ns = 3.0 * HOP_CYCLES * core_period;
-      "resets":     watchdog_ns = 12.0 * HOP_CYCLES * core_period;
-      default:      finish_fail("unknown test");
+      "workload":    watchdog_ns = 7.0 * HOP_CYCLES * core_period;
+      "delay":       watchdog_ns = 8.0 * HOP_CYCLES * core_period;
+      "mute":        watchdog_ns = 6.0 * HOP_CYCLES * core_period;
+      "iterations":  watchdog_ns = 10.0 * HOP_CYCLES * core_period;
+      "drm_slip":    watchdog_ns = 5.0 * HOP_CYCLES * core_period;
+      "soft_reset":  watchdog_ns = 13.0 * HOP_CYCLES * core_period;
+      "spi":         watchdog_ns = 3.0 * HOP_CYCLES * core_period;
+      "resets":      watchdog_ns = 15.0 * HOP_CYCLES * core_period;
+      "clip_limits": watchdog_ns = 6.0 * HOP_CYCLES * core_period;
+      default:       finish_fail("unknown test");
     endcase
 
     fork
-      forever #(core_half) clk_core = ~clk_core;
+      for (longint tick = 1; ; tick++) begin
+        #(core_half);
+        clk_core = (tick % 2 == 1) && !core_clock_held;
+      end
       begin
         #(watchdog_ns);
         finish_fail($sformatf("watchdog at %0.1f us", watchdog_ns / 1000.0));
@@ -1294,15 +1360,16 @@ module rochefort_tb;
     join_none
 
     case (test_name)
-      "workload":   test_workload();
-      "delay":      test_delay();
-      "mute":       test_mute();
-      "iterations": test_iterations();
-      "drm_slip":   test_drm_slip();
-      "soft_reset": test_soft_reset();
-      "spi":        test_spi();
-      "resets":     test_resets();
-      default: ;
+      "workload":    test_workload();
+      "delay":       test_delay();
+      "mute":        test_mute();
+      "iterations":  test_iterations();
+      "drm_slip":    test_drm_slip();
+      "soft_reset":  test_soft_reset();
+      "spi":         test_spi();
+      "resets":      test_resets();
+      "clip_limits": test_clip_limits();
+      default:       ;
     endcase
 
     i2s_stop(1'b1);
