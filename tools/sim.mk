@@ -1,5 +1,5 @@
 # ============================================================================
-# sim.mk  Four-state simulation commands for Poppy
+# sim.mk  Four-state and scan shift runs in Poppy
 # ============================================================================
 
 KIT_REF         ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -36,3 +36,30 @@ four_state_fault:
 	mkdir -p $(FOUR_STATE_DIR)
 	! $(POPPY_FOUR_STATE) +skip_reset > $(FOUR_STATE_DIR)/four_state_fault.log 2>&1
 	grep -q "FOUR STATE FAIL" $(FOUR_STATE_DIR)/four_state_fault.log
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain of the stitched netlist
+# ----------------------------------------------------------------------------
+SCAN_DIR     ?= $(or $(BUILD),build)/scan
+SCAN_NETLIST ?= $(or $(BUILD),build)/flow/placed.v
+SCAN_LENGTHS  = $$(tclsh scripts/sim/scan_lengths.tcl $(SCAN_NETLIST))
+
+POPPY_SCAN = poppy sim -DFUNCTIONAL -nospecify --threads 4 --top scan_shift_tb $(FOUR_STATE_KIT) \
+             tests/scan/scan_shift_tb.v
+
+.PHONY: scan_shift scan_shift_fault
+
+scan_shift: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_DIR)
+	$(POPPY_SCAN) $(SCAN_NETLIST) $(SCAN_LENGTHS) > $(SCAN_DIR)/scan_shift.log 2>&1 || (tail -20 $(SCAN_DIR)/scan_shift.log; exit 1)
+	grep -E "^(chain|[0-9]+ unknown|SCAN)" $(SCAN_DIR)/scan_shift.log
+	grep -q "^SCAN PASS" $(SCAN_DIR)/scan_shift.log
+
+# A copy with one chain link broken must fail the same test
+scan_shift_fault: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_DIR)
+	tclsh scripts/sim/scan_break.tcl $(SCAN_NETLIST) $(SCAN_DIR)/placed_broken.v
+	$(POPPY_SCAN) $(SCAN_DIR)/placed_broken.v $(SCAN_LENGTHS) > $(SCAN_DIR)/scan_shift_fault.log 2>&1 || true
+	grep -E "^(chain|[0-9]+ unknown|SCAN)" $(SCAN_DIR)/scan_shift_fault.log
+	grep -q "^SCAN FAIL" $(SCAN_DIR)/scan_shift_fault.log
+	! grep -q "^SCAN PASS" $(SCAN_DIR)/scan_shift_fault.log
