@@ -1,12 +1,14 @@
 # ============================================================================
-# Makefile : synthesis, layout to global placement, checks and CI
+# Makefile : synthesis, layout, checks and CI
 # ============================================================================
 
-BUILD ?= build
+BUILD  ?= build
+LAYOUT  = $(BUILD)/layout
 
 include tools/flow.mk
+include tools/sim.mk
 
-.PHONY: synth floorplan placed timing ci signoff check-floorplan check-constraints early images equivalence
+.PHONY: synth floorplan placed cts routed layout layout-reports timing ci signoff check-floorplan check-constraints early images equivalence
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -17,6 +19,43 @@ synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/flow/floorplan.done
 
 placed: $(BUILD)/flow/placed.def
+
+cts: $(BUILD)/flow/cts.done
+
+routed: $(BUILD)/flow/route.done
+
+layout: $(LAYOUT)/final.def $(LAYOUT)/final.gds $(LAYOUT)/final.png
+
+layout-reports: $(LAYOUT_REPORTS)/timing.txt $(LAYOUT_REPORTS)/clocks.txt $(LAYOUT)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+
+$(LAYOUT)/final.def: $(BUILD)/flow/final.done
+	mkdir -p $(LAYOUT)
+	cp $(ORFS_RESULTS)/6_final.def $@
+
+# The kit's seal ring goes around the die, and the kit's metal fill inside
+# it, both into the design's top cell. Fill of Activ and poly is left out,
+# because on this die it runs for far over half an hour.
+$(LAYOUT)/final.gds: $(BUILD)/flow/final.done
+	mkdir -p $(LAYOUT)
+	die=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $(ORFS_RESULTS)/6_final.def); \
+	$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$die -rd height=$$die \
+		-rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(LAYOUT)/sealed.gds > $(LAYOUT)/sealring.log 2>&1
+	rm -f $(LAYOUT)/filled.gds
+	$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(LAYOUT)/filled.gds -rd no_activ \
+		$(LAYOUT)/sealed.gds > $(LAYOUT)/filler.log 2>&1
+	@if grep -q "ERROR" $(LAYOUT)/filler.log || [ ! -s $(LAYOUT)/filled.gds ]; then cat $(LAYOUT)/filler.log; exit 1; fi
+	mv $(LAYOUT)/filled.gds $@
+
+$(LAYOUT)/final.png: $(LAYOUT)/final.def scripts/final_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOORPLAN_DEF=$(LAYOUT)/final.def IMAGE=$@ \
+		openroad -exit -no_splash scripts/final_image.tcl > $(LAYOUT)/final_image.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -51,11 +90,11 @@ images: $(BUILD)/flow/placed.def
 # ----------------------------------------------------------------------------
 
 # The bench runs without mutants while the RTL is being finished
-CI_STEPS = placed check-floorplan check-constraints equivalence early
+CI_STEPS = placed check-floorplan check-constraints scan_shift scan_shift_fault equivalence early
 
 ci:
 	@start=$$(date +%s); \
-	signoff run signoff/rochefort.toml --only lock,design,bench || exit 1; \
+	signoff run signoff/rochefort.toml --only lock,design,bench,mutants || exit 1; \
 	echo "ci: signoff lock,design,bench took $$(( $$(date +%s) - start )) s"; \
 	for step in $(CI_STEPS); do \
 		start=$$(date +%s); \
@@ -63,8 +102,5 @@ ci:
 		echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
 	done
 
-# Clock tree, routing and the final views are not written yet, so a full
-# sign-off cannot run
-signoff:
-	@echo "signoff: the flow stops after global placement; clock tree and routing are not in place yet" >&2
-	@exit 1
+signoff: layout
+	signoff run signoff/rochefort.toml

@@ -6,9 +6,14 @@
 # Mode
 # ----------------------------------------------------------------------------
 
-# test_mode and scan_en are tied low on the board in normal operation
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# test_mode and scan_en are tied low on the board in normal operation. The
+# layout flow reads these constraints with both pins free, so that its clock
+# tree and repair also see the test clock through the clock muxes and the
+# shift paths.
+if {![info exists ::layout_test_pins_free]} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Core clock
@@ -126,7 +131,9 @@ set_input_delay -clock drm_bclk -min 0.0 [get_ports {i2s_drm_lrclk i2s_drm_sdata
 # without it the mute synchronizer's first stage reads as unconstrained.
 set_input_delay 0.0 -clock core_clk [get_ports {rst_n mute}]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n mute}]
-set_false_path -hold -from [get_ports {rst_n mute}]
+if {![info exists ::layout_test_pins_free]} {
+    set_false_path -hold -from [get_ports {rst_n mute}]
+}
 
 # The flags are static levels that the board reads without a clock. The bound
 # keeps them within a few core cycles of the status register.
@@ -141,8 +148,10 @@ set_false_path -hold -to [get_ports {flag_overload flag_irq}]
 # chains still join unrelated clocks, so the scan inputs keep the crossings'
 # bound of one core period, and the scan modes time them in full.
 set scan_data [get_pins -hierarchical */SCD]
-set_max_delay $core_period -ignore_clock_latency -to $scan_data
-set_false_path -hold -to $scan_data
+if {![info exists ::layout_test_pins_free]} {
+    set_max_delay $core_period -ignore_clock_latency -to $scan_data
+    set_false_path -hold -to $scan_data
+}
 
 # The scan ports carry nothing while scan_en is low. They are timed at the pin
 # against the core clock with no board budget, and at 40 ns in the scan modes.

@@ -14,7 +14,7 @@ export DESIGN_NICKNAME = rochefort
 export PLATFORM        = ihp-sg13g2
 
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/rochefort_chip.v
-export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/flow.sdc
 
 # ----------------------------------------------------------------------------
 # Libraries and corners
@@ -51,6 +51,11 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Tracks and global routing capacity go into the database here, and the
+# placer's routability estimate reads them
+export MAKE_TRACKS   = $(PROJECT_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -69,3 +74,12 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+
+# Each later stage keeps its settings in a file of its own, so that a change
+# there reruns the layout from that stage only
+include $(PROJECT_ROOT)/flow/clock.mk
+include $(PROJECT_ROOT)/flow/route.mk

@@ -1,0 +1,14 @@
+# ============================================================================
+# routed_repair.tcl : setup and hold repair on extracted wires
+# ============================================================================
+
+# Extracted wires read slower than the global routes on the framer's deep
+# paths, so the routed design is repaired against its own extraction
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -extract_args [list -ext_model_file $rules] \
+    -setup_margin 0.05 -hold_margin 0.05
+
+extract_parasitics -for_timing -ext_model_file $rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns

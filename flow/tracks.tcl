@@ -1,0 +1,13 @@
+# ============================================================================
+# tracks.tcl : routing tracks on the cells' grid
+# ============================================================================
+
+# Signal layers run on the site pitch across and the Metal1 pitch along the
+# rows, so that every pin of a cell lies on a track of each direction
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+# Top metals carry only the grid
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
