@@ -89,7 +89,6 @@ images: $(BUILD)/flow/placed.def
 # CI and sign-off
 # ----------------------------------------------------------------------------
 
-# The bench runs without mutants while the RTL is being finished
 CI_STEPS = placed check-floorplan check-constraints scan_shift scan_shift_fault equivalence early
 
 ci:
