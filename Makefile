@@ -24,7 +24,7 @@ cts: $(BUILD)/flow/cts.done
 
 routed: $(BUILD)/flow/route.done
 
-layout: $(LAYOUT)/final.def $(LAYOUT)/final.gds $(LAYOUT)/final.png
+layout: $(LAYOUT)/final.def $(LAYOUT)/final.odb $(LAYOUT)/final.gds $(LAYOUT)/final.png
 
 layout-reports: $(LAYOUT_REPORTS)/timing.txt $(LAYOUT_REPORTS)/clocks.txt $(LAYOUT)/summary.txt
 
@@ -38,6 +38,10 @@ KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -
 $(LAYOUT)/final.def: $(BUILD)/flow/final.done
 	mkdir -p $(LAYOUT)
 	cp $(ORFS_RESULTS)/6_final.def $@
+
+$(LAYOUT)/final.odb: $(LAYOUT)/final.def scripts/write_odb.tcl
+	LAYOUT_DEF=$< LAYOUT_ODB=$@ openroad -exit -no_splash -threads $(THREADS) scripts/write_odb.tcl \
+		> $(LAYOUT)/write_odb.log 2>&1 || (tail -20 $(LAYOUT)/write_odb.log; exit 1)
 
 # The kit's seal ring goes around the die, and the kit's metal fill inside
 # it, both into the design's top cell. Fill of Activ and poly is left out,

@@ -7,7 +7,7 @@ patience = 3
 
 [files]
 synth = "build/synth/rochefort_chip.v"
-def   = "build/layout/final.def"
+odb   = "build/layout/final.odb"
 gds   = "build/layout/final.gds"
 
 # ----------------------------------------------------------------------------
