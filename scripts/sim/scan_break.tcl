@@ -30,12 +30,13 @@ foreach {match cell name pins} [regexp -all -inline $pattern $text] {
 }
 puts "scan_break: [dict size $scan_input] scan flops"
 
-# Buffers that repair added between the flops, input net to output nets
+# Buffers and inverter pairs that repair added between the flops, input net
+# to output nets
 set buffered [dict create]
-set pattern {\n\s*sg13g2_(?:buf|dlygate)\w*\s+(?:\\\S+|\S+)\s+\(([^;]*)\);}
+set pattern {\n\s*sg13g2_(?:buf|dlygate|inv)\w*\s+(?:\\\S+|\S+)\s+\(([^;]*)\);}
 foreach {match pins} [regexp -all -inline $pattern $text] {
     if {![regexp {\.A\(\s*(\\\S+|\S+)\s*\)} $pins -> input]} continue
-    if {![regexp {\.X\(\s*(\\\S+|\S+)\s*\)} $pins -> buffer_output]} continue
+    if {![regexp {\.[XY]\(\s*(\\\S+|\S+)\s*\)} $pins -> buffer_output]} continue
     dict lappend buffered $input $buffer_output
 }
 

@@ -72,6 +72,8 @@ module rochefort_xcheck_tb;
   bit      skip_reset = 1'b0;
   longint  unknown_cycles = 0;
   longint  checked_cycles = 0;
+  longint  clock_edges = 0;
+  longint  strobe_edges = 0;
 
   // I2S bit clocks run with silent frames, so the receivers leave reset
   task automatic i2s_frames(realtime bit_half);
@@ -117,6 +119,19 @@ module rochefort_xcheck_tb;
     end
   end
 
+  // Outputs held at a constant level would pass the unknown check, so the
+  // forwarded clock and the strobe must also be seen to rise from 0 to 1
+  logic clock_last = 1'bx;
+  logic strobe_last = 1'bx;
+  always @(negedge clk_core) begin
+    if (checking && clock_last === 1'b0 && out_clk === 1'b1)
+      clock_edges++;
+    if (checking && strobe_last === 1'b0 && out_strobe === 1'b1)
+      strobe_edges++;
+    clock_last  = out_clk;
+    strobe_last = out_strobe;
+  end
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -144,9 +159,13 @@ module rochefort_xcheck_tb;
     #(hops * HOP_CYCLES * period_ns);
 
     $display("%0d cycles checked, %0d with an unknown control output", checked_cycles, unknown_cycles);
+    $display("%0d rising edges of out_clk, %0d of out_strobe", clock_edges, strobe_edges);
     if (unknown_cycles != 0 || checked_cycles == 0) begin
       $display("FOUR STATE FAIL");
       $error("unknown control outputs after reset");
+    end else if (clock_edges == 0 || strobe_edges == 0) begin
+      $display("FOUR STATE FAIL");
+      $error("out_clk or out_strobe never rises");
     end else begin
       $display("FOUR STATE PASS");
     end
