@@ -22,9 +22,15 @@ POPPY_FOUR_STATE = poppy sim -DFUNCTIONAL --threads 4 --top $(FOUR_STATE_TOP) \
                    $(FOUR_STATE_KIT) $(FOUR_STATE_RTL) tb/four_state/$(FOUR_STATE_TOP).sv \
                    +hops=$(FOUR_STATE_HOPS)
 
+FINAL_NETLIST   ?= $(ORFS_RESULTS)/6_final.v
+
+POPPY_FOUR_STATE_FINAL = poppy sim -DFUNCTIONAL -nospecify --threads 4 --top $(FOUR_STATE_TOP) \
+                         $(FOUR_STATE_KIT) $(FINAL_NETLIST) tb/four_state/$(FOUR_STATE_TOP).sv \
+                         +hops=$(FOUR_STATE_HOPS)
+
 .PHONY: four_state four_state_fault
 
-# Reset, about one hop, no unknown control output
+# Reset and 2.6 hops, no unknown control output
 four_state:
 	mkdir -p $(FOUR_STATE_DIR)
 	$(POPPY_FOUR_STATE) > $(FOUR_STATE_DIR)/four_state.log 2>&1 || (cat $(FOUR_STATE_DIR)/four_state.log; exit 1)
@@ -36,6 +42,20 @@ four_state_fault:
 	mkdir -p $(FOUR_STATE_DIR)
 	! $(POPPY_FOUR_STATE) +skip_reset > $(FOUR_STATE_DIR)/four_state_fault.log 2>&1
 	grep -q "FOUR STATE FAIL" $(FOUR_STATE_DIR)/four_state_fault.log
+
+.PHONY: four_state_final four_state_final_fault
+
+# The same bench on the routed netlist, cells without timing
+four_state_final: $(FINAL_NETLIST)
+	mkdir -p $(FOUR_STATE_DIR)
+	$(POPPY_FOUR_STATE_FINAL) > $(FOUR_STATE_DIR)/four_state_final.log 2>&1 || (tail -20 $(FOUR_STATE_DIR)/four_state_final.log; exit 1)
+	grep -q "FOUR STATE PASS" $(FOUR_STATE_DIR)/four_state_final.log
+	tail -3 $(FOUR_STATE_DIR)/four_state_final.log
+
+four_state_final_fault: $(FINAL_NETLIST)
+	mkdir -p $(FOUR_STATE_DIR)
+	! $(POPPY_FOUR_STATE_FINAL) +skip_reset > $(FOUR_STATE_DIR)/four_state_final_fault.log 2>&1
+	grep -q "FOUR STATE FAIL" $(FOUR_STATE_DIR)/four_state_final_fault.log
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain of the stitched netlist
@@ -63,3 +83,26 @@ scan_shift_fault: $(SCAN_NETLIST)
 	grep -E "^(chain|[0-9]+ unknown|SCAN)" $(SCAN_DIR)/scan_shift_fault.log
 	grep -q "^SCAN FAIL" $(SCAN_DIR)/scan_shift_fault.log
 	! grep -q "^SCAN PASS" $(SCAN_DIR)/scan_shift_fault.log
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain of the routed netlist
+# ----------------------------------------------------------------------------
+# Repair after the clock tree can change the order within a chain, but not
+# the number of flops on it, so the lengths follow the same rule.
+FINAL_SCAN_LENGTHS = $$(tclsh scripts/sim/scan_lengths.tcl $(FINAL_NETLIST))
+
+.PHONY: scan_shift_final scan_shift_final_fault
+
+scan_shift_final: $(FINAL_NETLIST)
+	mkdir -p $(SCAN_DIR)
+	$(POPPY_SCAN) $(FINAL_NETLIST) $(FINAL_SCAN_LENGTHS) > $(SCAN_DIR)/scan_shift_final.log 2>&1 || (tail -20 $(SCAN_DIR)/scan_shift_final.log; exit 1)
+	grep -E "^(chain|[0-9]+ unknown|SCAN)" $(SCAN_DIR)/scan_shift_final.log
+	grep -q "^SCAN PASS" $(SCAN_DIR)/scan_shift_final.log
+
+scan_shift_final_fault: $(FINAL_NETLIST)
+	mkdir -p $(SCAN_DIR)
+	tclsh scripts/sim/scan_break.tcl $(FINAL_NETLIST) $(SCAN_DIR)/final_broken.v
+	$(POPPY_SCAN) $(SCAN_DIR)/final_broken.v $(FINAL_SCAN_LENGTHS) > $(SCAN_DIR)/scan_shift_final_fault.log 2>&1 || true
+	grep -E "^(chain|[0-9]+ unknown|SCAN)" $(SCAN_DIR)/scan_shift_final_fault.log
+	grep -q "^SCAN FAIL" $(SCAN_DIR)/scan_shift_final_fault.log
+	! grep -q "^SCAN PASS" $(SCAN_DIR)/scan_shift_final_fault.log
