@@ -163,3 +163,8 @@ set_input_delay -clock core_clk -min 0.0 $scan_ports_in
 
 set_output_delay -clock core_clk -max 0.0 $scan_ports_out
 set_output_delay -clock core_clk -min 0.0 $scan_ports_out
+
+# No board reads the scan outputs in this mode, and the pad alone takes
+# 4.6 ns into the 10 pF load, so the way from the last flop of each chain is
+# bounded like the flags instead of to the core cycle
+set_max_delay 20.0 -ignore_clock_latency -to $scan_ports_out

@@ -94,27 +94,3 @@ foreach port $ports {
 
 detailed_placement
 puts "outputs: $moved cells placed beside their pads"
-
-# ----------------------------------------------------------------------------
-# Scan chain ends
-# ----------------------------------------------------------------------------
-
-# The flops that drive the scan_out pads are listed for the repair after the
-# tree, which clocks them early
-set ::scan_chain_ends {}
-for {set chain 0} {$chain < 4} {incr chain} {
-    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    foreach iterm [$net getITerms] {
-        set pin [[$iterm getInst] findITerm c2p]
-        if {$pin ne "NULL"} { set net [$pin getNet] }
-    }
-    while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
-        set net [[$driver findITerm A] getNet]
-    }
-    lappend ::scan_chain_ends $driver
-}

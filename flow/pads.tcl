@@ -131,3 +131,28 @@ place_bondpad -bond $::env(IO_BONDPAD_NAME) $pad_cells \
     -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
 
 remove_io_rows
+
+# ----------------------------------------------------------------------------
+# Signal terminals
+# ----------------------------------------------------------------------------
+
+# The bond pads carry every metal from Metal2 up. The signal terminals sit on
+# their Metal5, so that no signal net has a shape above the routing layers,
+# while the supply terminals stay on TopMetal2 with the grid.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        set shapes {}
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        foreach shape $shapes {
+            odb::dbBox_create $pin $metal5 {*}$shape
+        }
+        $pin setPlacementStatus $status
+    }
+}
