@@ -43,18 +43,24 @@ $(LAYOUT)/final.odb: $(LAYOUT)/final.def scripts/write_odb.tcl
 	LAYOUT_DEF=$< LAYOUT_ODB=$@ openroad -exit -no_splash -threads $(THREADS) scripts/write_odb.tcl \
 		> $(LAYOUT)/write_odb.log 2>&1 || (tail -20 $(LAYOUT)/write_odb.log; exit 1)
 
-# The kit's seal ring goes around the die, and the kit's metal fill inside
-# it, both into the design's top cell. Fill of Activ and poly is left out,
-# because on this die it runs for far over half an hour.
-$(LAYOUT)/final.gds: $(BUILD)/flow/final.done
+# The kit's seal ring goes around the die and the kit's TopMetal fill inside
+# it, both into the design's top cell. Activ, GatPoly and Metal1 to Metal5
+# fill comes from our own tiled script, because the kit's runs for far over
+# half an hour on this die and leaves core windows under their minimum.
+FILL_PYTHON = $(or $(PYTHON_EXE),python3)
+
+$(LAYOUT)/final.gds: $(BUILD)/flow/final.done scripts/fill/fill.py
 	mkdir -p $(LAYOUT)
 	die=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $(ORFS_RESULTS)/6_final.def); \
 	$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$die -rd height=$$die \
 		-rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(LAYOUT)/sealed.gds > $(LAYOUT)/sealring.log 2>&1
-	rm -f $(LAYOUT)/filled.gds
-	$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(LAYOUT)/filled.gds -rd no_activ \
-		$(LAYOUT)/sealed.gds > $(LAYOUT)/filler.log 2>&1
-	@if grep -q "ERROR" $(LAYOUT)/filler.log || [ ! -s $(LAYOUT)/filled.gds ]; then cat $(LAYOUT)/filler.log; exit 1; fi
+	rm -f $(LAYOUT)/top_filled.gds $(LAYOUT)/filled.gds
+	$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(LAYOUT)/top_filled.gds \
+		-rd no_activ -rd no_metal $(LAYOUT)/sealed.gds > $(LAYOUT)/filler.log 2>&1
+	@if grep -q "ERROR" $(LAYOUT)/filler.log || [ ! -s $(LAYOUT)/top_filled.gds ]; then cat $(LAYOUT)/filler.log; exit 1; fi
+	$(FILL_PYTHON) scripts/fill/fill.py --input $(LAYOUT)/top_filled.gds --output $(LAYOUT)/filled.gds \
+		--threads $(THREADS) --report $(LAYOUT)/fill_windows.txt > $(LAYOUT)/fill.log 2>&1 \
+		|| (tail -20 $(LAYOUT)/fill.log; exit 1)
 	mv $(LAYOUT)/filled.gds $@
 
 $(LAYOUT)/final.png: $(LAYOUT)/final.def scripts/final_image.tcl
@@ -106,4 +112,23 @@ ci:
 	done
 
 signoff: layout
-	signoff run signoff/rochefort.toml
+	signoff run signoff/rochefort.toml; status=$$?; \
+	$(MAKE) -k --no-print-directory four_state four_state_fault four_state_final four_state_final_fault \
+		scan_shift_final scan_shift_final_fault check-floorplan em || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Current density of the supply nets
+# ----------------------------------------------------------------------------
+
+EM_DIR = $(BUILD)/em
+
+.PHONY: em
+
+# Reads the segment currents that the sign-off run's IR check writes
+em:
+	mkdir -p $(EM_DIR)
+	openroad -python -exit scripts/em/check_em.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+		--odb $(LAYOUT)/final.odb --ir $(BUILD)/signoff/rochefort/ir > $(EM_DIR)/em.log 2>&1 \
+		|| (sed -n '/^limits/,$$p' $(EM_DIR)/em.log; exit 1)
+	sed -n '/^net /,$$p' $(EM_DIR)/em.log

@@ -1,0 +1,337 @@
+# ============================================================================
+# fill.py : tiled Activ, GatPoly and Metal1-5 fill
+# ============================================================================
+
+import argparse
+import multiprocessing
+import time
+
+import klayout.db as db
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+ACTIV          = [(1, 0), (1, 2), (1, 20)]
+ACTIV_FILL     = (1, 22)
+ACTIV_NOFILL   = (1, 23)
+GATPOLY        = [(5, 0), (5, 2)]
+GATPOLY_FILL   = (5, 22)
+GATPOLY_NOFILL = (5, 23)
+CONT           = [(6, 0)]
+NSD_BLOCK      = [(7, 21)]
+PSD            = [(14, 0)]
+SALBLOCK       = [(28, 0)]
+TRANS          = [(26, 0)]
+NWELL          = [(31, 0), (31, 2)]
+NBULAY         = [(32, 0)]
+PWELL_BLOCK    = [(46, 21)]
+EDGESEAL       = (39, 0)
+NO_METAL_FILL  = [(160, 0)]
+METALS         = {"M1": 8, "M2": 10, "M3": 30, "M4": 50, "M5": 67}
+
+# ----------------------------------------------------------------------------
+# Rules and margins (um)
+# ----------------------------------------------------------------------------
+
+TILE   = 50.0
+MARGIN = 3.0
+GRID   = 0.005
+
+# Fill to fill spaces sit a little over the rule (0.42 and 0.8), because
+# snapping to the grid can take up to 4 nm off a space.
+METAL_TO_METAL       = 0.42
+METAL_TO_TRANS       = 1.0
+METAL_SPACE          = 0.45
+
+ACTIV_TO_ACTIV       = 0.42
+ACTIV_TO_GATE        = 1.1
+ACTIV_TO_WELL        = 1.0
+ACTIV_TO_TRANS       = 1.0
+ACTIV_TO_PWELL_BLOCK = 1.5
+ACTIV_SPACE          = 1.2
+
+POLY_TO_FRONT        = 1.1
+POLY_TO_WELL         = 1.1
+POLY_TO_TRANS        = 1.1
+POLY_SPACE           = 0.85
+
+
+def um(value):
+    return int(round(value * 1000))
+
+
+# ----------------------------------------------------------------------------
+# Fill patterns
+# ----------------------------------------------------------------------------
+
+# Each pass is (name, layer, width, height, x step, y step, margin).  The
+# passes of a group run in order, each in what the earlier ones left free
+# after growing their shapes by the margin.
+def patterns():
+    result = {}
+    # Large squares at a 5 um pitch hold open areas near 49 %, under the 60 %
+    # global and 75 % window maximums. The narrow shapes fill routing gaps.
+    for metal, layer in METALS.items():
+        result[metal] = [
+            (f"FILL_{metal}_L", (layer, 22), 3.5, 3.5, 5.0, 5.0, 1.5),
+            (f"FILL_{metal}_H", (layer, 22), 4.5, 1.0, 4.95, 1.45, METAL_SPACE),
+            (f"FILL_{metal}_V", (layer, 22), 1.0, 4.5, 1.45, 4.95, METAL_SPACE),
+            (f"FILL_{metal}_S", (layer, 22), 1.0, 1.0, 1.45, 1.45, METAL_SPACE),
+        ]
+
+    # Activ columns leave 4.3 um between them, room for a 2 um GatPoly bar
+    # with 1.1 um on each side.
+    result["ACTIV"] = [
+        ("FILL_ACTIV_L", ACTIV_FILL, 3.4, 3.4, 7.7, 5.0, 1.6),
+        ("FILL_ACTIV_S", ACTIV_FILL, 1.4, 1.4, 2.6, 2.6, ACTIV_SPACE),
+    ]
+    result["POLY"] = [
+        ("FILL_POLY_L", GATPOLY_FILL, 2.0, 4.0, 2.8, 4.8, POLY_SPACE),
+        ("FILL_POLY_S", GATPOLY_FILL, 1.0, 2.0, 1.8, 2.8, POLY_SPACE),
+    ]
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Worker
+# ----------------------------------------------------------------------------
+
+state = {}
+
+
+def start_worker(path, inner_polygons):
+    layout = db.Layout()
+    layout.read(path)
+    state["layout"] = layout
+    state["top"] = layout.top_cell()
+    inner = db.Region()
+    for text in inner_polygons:
+        inner.insert(db.Polygon.from_s(text))
+    state["inner"] = inner
+
+    scratch = db.Layout()
+    scratch.dbu = layout.dbu
+    state["scratch"] = scratch
+    state["target"] = scratch.create_cell("TARGET")
+    state["cells"] = {}
+    for passes in patterns().values():
+        for name, _layer, width, height, *_steps in passes:
+            cell = scratch.create_cell(name)
+            state["cells"][name] = (cell.cell_index(), db.Box(0, 0, um(width), um(height)))
+
+
+def shapes(layers, window):
+    layout = state["layout"]
+    region = db.Region()
+    for layer, datatype in layers:
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            region.insert(state["top"].begin_shapes_rec_touching(index, window))
+    return region
+
+
+def edge_band(region, distance):
+    return region.sized(um(distance)) - region.sized(-um(distance))
+
+
+def place(area, passes):
+    target = state["target"]
+    placed = {}
+    for name, _layer, _width, _height, xstep, ystep, margin in passes:
+        if area.is_empty():
+            break
+        cell_index, box = state["cells"][name]
+        remaining = db.Region()
+        target.fill_region(area, cell_index, box, db.Vector(um(xstep), 0), db.Vector(0, um(ystep)),
+                           None, remaining, db.Vector(um(margin), um(margin)), remaining)
+        points = []
+        for instance in target.each_inst():
+            array = instance.cell_inst
+            for trans in array.each_trans():
+                # Positions snap to the 5 nm grid as a guard. The area was
+                # shrunk by one grid step, so snapping keeps every spacing.
+                step = um(GRID)
+                x = int(round(trans.disp.x / step)) * step
+                y = int(round(trans.disp.y / step)) * step
+                points.append((x, y))
+        target.clear_insts()
+        placed[name] = points
+        area = remaining
+    return placed
+
+
+def box_region(points, width, height):
+    region = db.Region()
+    for x, y in points:
+        region.insert(db.Box(x, y, x + um(width), y + um(height)))
+    return region
+
+
+def fill_tile(tile):
+    x1, y1, x2, y2 = tile
+    box = db.Box(x1, y1, x2, y2)
+    window = box.enlarged(um(MARGIN), um(MARGIN))
+    inner = state["inner"] & db.Region(box)
+    grid = um(GRID)
+    result = {}
+    allowed = {}
+    drawn = {}
+
+    if inner.is_empty():
+        return tile, result, allowed, drawn
+
+    # Fill stays half a space inside the tile, so neighbouring tiles need
+    # no stitching.
+    def usable(keepout, half_space):
+        area = inner & db.Region(box.enlarged(-um(half_space) - grid, -um(half_space) - grid))
+        return (area - keepout).sized(-grid)
+
+    # Metal1 to Metal5
+    trans = shapes(TRANS, window)
+    no_metal = shapes(NO_METAL_FILL, window)
+    for metal, layer in METALS.items():
+        metal_shapes = shapes([(layer, 0), (layer, 2)], window)
+        keepout = metal_shapes.sized(um(METAL_TO_METAL))
+        keepout += shapes([(layer, 22)], window).sized(um(METAL_SPACE))
+        keepout += shapes([(layer, 23), (layer, 24)], window)
+        keepout += trans.sized(um(METAL_TO_TRANS)) + no_metal
+        area = usable(keepout, 0.25)
+        allowed[metal] = area.area()
+        drawn[metal] = (metal_shapes & db.Region(box)).area()
+        result.update(place(area, patterns()[metal]))
+
+    # Activ
+    activ = shapes(ACTIV, window)
+    gatpoly = shapes(GATPOLY, window)
+    cont = shapes(CONT, window)
+    keepout = activ.sized(um(ACTIV_TO_ACTIV))
+    keepout += shapes([ACTIV_FILL], window).sized(um(ACTIV_SPACE))
+    keepout += (gatpoly + cont).sized(um(ACTIV_TO_GATE))
+    keepout += edge_band(shapes(NWELL, window), ACTIV_TO_WELL)
+    keepout += edge_band(shapes(NBULAY, window), ACTIV_TO_WELL)
+    keepout += trans.sized(um(ACTIV_TO_TRANS))
+    keepout += shapes(PWELL_BLOCK, window).sized(um(ACTIV_TO_PWELL_BLOCK))
+    keepout += shapes([ACTIV_NOFILL], window)
+    area = usable(keepout, 0.6)
+    allowed["ACTIV"] = area.area()
+    drawn["ACTIV"] = (activ & db.Region(box)).area()
+    placed = place(area, patterns()["ACTIV"])
+    result.update(placed)
+
+    # GatPoly, kept clear of the new Activ fill as well
+    activ_fill = db.Region()
+    for name, _layer, width, height, *_steps in patterns()["ACTIV"]:
+        activ_fill += box_region(placed.get(name, []), width, height)
+    front = activ + gatpoly + cont + activ_fill
+    front += shapes(PSD, window) + shapes(NSD_BLOCK, window) + shapes(SALBLOCK, window)
+    keepout = front.sized(um(POLY_TO_FRONT))
+    keepout += shapes([GATPOLY_FILL], window).sized(um(POLY_SPACE))
+    keepout += edge_band(shapes(NWELL, window), POLY_TO_WELL)
+    keepout += edge_band(shapes(NBULAY, window), POLY_TO_WELL)
+    keepout += trans.sized(um(POLY_TO_TRANS))
+    keepout += shapes([GATPOLY_NOFILL], window)
+    area = usable(keepout, 0.45)
+    allowed["POLY"] = area.area()
+    drawn["POLY"] = (gatpoly & db.Region(box)).area()
+    result.update(place(area, patterns()["POLY"]))
+    return tile, result, allowed, drawn
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--input", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--report", default=None)
+    args = parser.parse_args()
+    start = time.time()
+
+    layout = db.Layout()
+    layout.read(args.input)
+    top = layout.top_cell()
+    print(f"read {args.input} in {time.time() - start:.1f} s")
+
+    # Seal ring interior
+    seal_index = layout.find_layer(*EDGESEAL)
+    seal = db.Region(top.begin_shapes_rec(seal_index)) if seal_index is not None else db.Region()
+    inner = seal.merged().holes() if not seal.is_empty() else db.Region(top.bbox())
+    inner_polygons = [polygon.to_s() for polygon in inner.each()]
+
+    # Tiles
+    extent = inner.bbox()
+    tile = um(TILE)
+    tiles = []
+    y = extent.bottom - extent.bottom % tile
+    while y < extent.top:
+        x = extent.left - extent.left % tile
+        while x < extent.right:
+            tiles.append((x, y, min(x + tile, extent.right), min(y + tile, extent.top)))
+            x += tile
+        y += tile
+
+    # Fill
+    placements = {}
+    allowed = {}
+    drawn = {}
+    coverage = {}
+    sizes = {name: (width, height) for passes in patterns().values() for name, _layer, width, height, *_steps in passes}
+    groups = {name: group for group, passes in patterns().items() for name, *_rest in passes}
+    with multiprocessing.Pool(args.threads, start_worker, (args.input, inner_polygons)) as pool:
+        for tile_box, result, tile_allowed, tile_drawn in pool.imap_unordered(fill_tile, tiles, chunksize=4):
+            tile_area = dict(tile_drawn)
+            for name, points in result.items():
+                placements.setdefault(name, []).extend(points)
+                width, height = sizes[name]
+                tile_area[groups[name]] = tile_area.get(groups[name], 0) + len(points) * width * height * 1e6
+            for name, value in tile_allowed.items():
+                allowed[name] = allowed.get(name, 0) + value
+            for name, value in tile_drawn.items():
+                drawn[name] = drawn.get(name, 0) + value
+            coverage[tile_box] = tile_area
+    print(f"filled {len(tiles)} tiles in {time.time() - start:.1f} s")
+
+    # Coverage per 800 um window, estimated from the tiles
+    if args.report:
+        size, step = um(800), um(400)
+        die = top.bbox()
+        with open(args.report, "w") as handle:
+            handle.write("window" + "".join(f" {group:>6s}" for group in patterns()) + "\n")
+            starts = list(range(die.left, die.right - size + 1, step))
+            if die.right - size not in starts:
+                starts.append(die.right - size)
+            for wy in starts:
+                for wx in starts:
+                    window = db.Box(wx, wy, wx + size, wy + size)
+                    totals = {}
+                    for (x1, y1, x2, y2), tile_area in coverage.items():
+                        if window.contains(db.Point((x1 + x2) // 2, (y1 + y2) // 2)):
+                            for group, value in tile_area.items():
+                                totals[group] = totals.get(group, 0) + value
+                    handle.write(f"{wx / 1000:.0f},{wy / 1000:.0f}" + "".join(
+                        f" {100 * totals.get(group, 0) / window.area():6.1f}" for group in patterns()) + "\n")
+
+    # Fill cells into the top cell
+    for group, passes in patterns().items():
+        fill_area = 0
+        for name, layer, width, height, *_steps in passes:
+            cell = layout.create_cell(name)
+            cell.shapes(layout.layer(*layer)).insert(db.Box(0, 0, um(width), um(height)))
+            index = cell.cell_index()
+            points = placements.get(name, [])
+            for x, y in points:
+                top.insert(db.CellInstArray(index, db.Trans(db.Vector(x, y))))
+            fill_area += len(points) * width * height
+        print(f"{group:6s} drawn {drawn.get(group, 0) * 1e-6:12.0f} um2  usable {allowed.get(group, 0) * 1e-6:12.0f} um2"
+              f"  fill {fill_area:12.0f} um2  {', '.join(str(len(placements.get(p[0], []))) for p in passes)} shapes")
+
+    layout.write(args.output)
+    print(f"wrote {args.output} in {time.time() - start:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
