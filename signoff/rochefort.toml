@@ -104,3 +104,42 @@ name   = [
     "u_pad_s_scan_out_3/pad",
 ]
 reason = "output pad driving the 10 pF board load, held to its delay tables"
+
+# ----------------------------------------------------------------------------
+# Crossings between clocks and from asynchronous pins
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_ctl.u_spi_slave.*"]
+reason = "the SPI clock runs only inside a frame, so rst_n resets the frame logic, the write toggle and its held data directly and releases them while the clock is idle (interface specification, SPI resets)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "pin reset, asserted asynchronously and released through a two-flop reset synchronizer in the core and in each I2S domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["mute"]
+reason = "board pin, sampled through a two-flop synchronizer before each take"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_ctl.u_spi_slave.write_toggle", "u_core.u_ctl.u_spi_slave.read_request", "u_core.u_ctl.u_registers.read_ack", "u_core.u_src.u_am_receiver.frame_toggle", "u_core.u_src.u_drm_receiver.frame_toggle"]
+reason = "toggle handshakes of the SPI writes and reads and of the I2S frames, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_ctl.u_spi_slave.write_address", "u_core.u_ctl.u_spi_slave.write_data", "u_core.u_ctl.u_spi_slave.read_address"]
+reason = "held by the SPI side until the next frame's last edge and taken by the core only after the synchronized write or read toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_ctl.u_registers.read_hold"]
+reason = "held by the core from the read request until the next one, and loaded by the SPI side only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_src.u_am_receiver.frame_data", "u_core.u_src.u_drm_receiver.frame_data"]
+reason = "each frame is held for 32 bit periods and written into the FIFO only after the synchronized frame toggle"
