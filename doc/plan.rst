@@ -735,6 +735,12 @@ its 16 pads of 80 um between two 180 um corner cells.
 
 The south-west 300 x 300 um of the core is a hard keep-out for cells and macros.
 
+RTL freeze is declared at commit 18fed9a, once coverage and mutants passed at
+sign-off (run signoff-1). The outline of the frozen netlist is a core of
+2,113.44 um and a die of 2,839.20 um, and it stays fixed from then on. An RTL
+change after the freeze needs a reason from a report, a review or a failing
+test, named in its commit.
+
 
 10.2 Macro placement
 --------------------
