@@ -103,8 +103,8 @@ CI_STEPS = placed check-floorplan check-constraints scan_shift scan_shift_fault 
 
 ci:
 	@start=$$(date +%s); \
-	signoff run signoff/rochefort.toml --only lock,design,bench,mutants || exit 1; \
-	echo "ci: signoff lock,design,bench took $$(( $$(date +%s) - start )) s"; \
+	signoff run signoff/rochefort.toml --only lock,design,bench,mutants,coverage || exit 1; \
+	echo "ci: signoff lock, design, bench, mutants and coverage took $$(( $$(date +%s) - start )) s"; \
 	for step in $(CI_STEPS); do \
 		start=$$(date +%s); \
 		$(MAKE) --no-print-directory $$step || exit 1; \
