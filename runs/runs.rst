@@ -8,11 +8,14 @@ where it changed the design or the flow. Slacks are at the slow corner
 tree the clocks are ideal, so the output bus, which is timed against the
 forwarded clock, reads the forwarded clock's own delay as a miss.
 
-=========  ==========================  ==========  =========  ========  =======  =========  =====  ==============================
-Run        Stage reached               WNS (ns)    TNS (ns)   Hold      Overflow DRC        Cells  Record
-=========  ==========================  ==========  =========  ========  =======  =========  =====  ==============================
-synth-1    synthesis, 1/2/4 lanes      n/a         n/a        n/a       n/a      n/a        65,807 ``sizing.rst``
-place-1    global placement, repair,   -3.313      -50.4      not run   0.0986   not run    74,359 ``place-1.rst``
-           legalization                (+0.507
-                                       inside)
-=========  ==========================  ==========  =========  ========  =======  =========  =====  ==============================
+=========  ==============================  ===========  =========  ==========  =========  ===========  =======  =================
+Run        Stage reached                   WNS (ns)     TNS (ns)   Hold (ns)   Overflow   DRC          Cells    Record
+=========  ==============================  ===========  =========  ==========  =========  ===========  =======  =================
+synth-1    synthesis, 1, 2 and 4 lanes     n/a          n/a        n/a         n/a        n/a          65,807   ``sizing.rst``
+place-1    placement, repair, legal        -3.313 (1)   -50.4      not run     0.0986     not run      74,359   ``place-1.rst``
+signoff-1  routed, sealed, kit fill        +0.435       0.0        +0.063      0          density      84,700   ``signoff-1.rst``
+signoff-2  routed, sealed, own fill        see record   0.0        see record  0          see record   84,700   ``signoff-2.rst``
+=========  ==============================  ===========  =========  ==========  =========  ===========  =======  =================
+
+(1) Only the output bus, timed against the ideal forwarded clock; every
+register-to-register path had at least +0.507 ns.
