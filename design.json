@@ -23,6 +23,7 @@
     "rtl/frm_framer.v",
     "rtl/lib_clock_gate.v",
     "rtl/lib_clock_mux.v",
+    "rtl/lib_reset_mux.v",
     "rtl/lib_reset_sync.v",
     "rtl/lib_sram_dp.v",
     "rtl/lib_sram_sp.v",

@@ -118,7 +118,12 @@ module ctl_control #(
 
     // Test mode takes the datapath reset from the core reset, so the soft
     // reset is off and scan shifting never resets the datapath.
-    assign dp_rst_n = test_mode ? core_rst_n : dp_released;
+    lib_reset_mux u_dp_reset_select (
+        .reset_n0 (dp_released),
+        .reset_n1 (core_rst_n),
+        .select   (test_mode),
+        .reset_n  (dp_rst_n)
+    );
 
     // ------------------------------------------------------------------------
     // SPI slave

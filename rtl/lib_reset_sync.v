@@ -22,6 +22,11 @@ module lib_reset_sync (
     end
 
     // Scan controls the reset directly from the pin
-    assign reset_n_out = test_mode ? reset_n : stage2;
+    lib_reset_mux u_select (
+        .reset_n0 (stage2),
+        .reset_n1 (reset_n),
+        .select   (test_mode),
+        .reset_n  (reset_n_out)
+    );
 
 endmodule
