@@ -52,6 +52,11 @@ link_design $top
 # The scan input pads have no reader until the chains are stitched
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_IOPad*"]
 
+# The reset selections stay single cells, so that the pin reset never joins
+# the synchronized reset in the functional mode
+set_dont_touch [get_cells -hierarchical *u_select.u_cell]
+set_dont_touch [get_cells -hierarchical *u_dp_reset_select.u_cell]
+
 read_sdc -read_dir /opt/signoff $sdc
 
 # ----------------------------------------------------------------------------
