@@ -6,7 +6,7 @@
 # paths, so the routed design is repaired against its own extraction
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 repair_routed_timing -extract_args [list -ext_model_file $rules] \
-    -setup_margin 0.05 -hold_margin 0.05
+    -setup_margin 0.05 -hold_margin 0.05 -skip_design
 
 extract_parasitics -for_timing -ext_model_file $rules
 report_worst_slack -max
