@@ -111,6 +111,12 @@ reason = "output pad driving the 10 pF board load, held to its delay tables"
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
+modes  = ["scan_capture"]
+reason = "test mode bypasses the reset synchronizers, so the tester drives every reset straight from the pin"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
 to     = ["u_core.u_ctl.u_spi_slave.*"]
 reason = "the SPI clock runs only inside a frame, so rst_n resets the frame logic, the write toggle and its held data directly and releases them while the clock is idle (interface specification, SPI resets)"
 
