@@ -15,6 +15,7 @@ synth-1    synthesis, 1, 2 and 4 lanes     n/a          n/a        n/a         n
 place-1    placement, repair, legal        -3.313 (1)   -50.4      not run     0.0986     not run      74,359   ``place-1.rst``
 signoff-1  routed, sealed, kit fill        +0.435       0.0        +0.063      0          density      84,700   ``signoff-1.rst``
 signoff-2  routed, sealed, own fill        see record   0.0        see record  0          see record   84,700   ``signoff-2.rst``
+signoff-3  reset cells, moved checks       +0.583       0.0        +0.048      0          not run      n/a      ``signoff-3.rst``
 =========  ==============================  ===========  =========  ==========  =========  ===========  =======  =================
 
 (1) Only the output bus, timed against the ideal forwarded clock; every
