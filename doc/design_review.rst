@@ -13,8 +13,8 @@ Rochefort-CFR design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second review of the plan later found two more
 cases (R10 and R11), and their fixes changed the block framing and the soft
-reset. Four faults found during design and verification follow them (R12 to
-R15). Each finding is a row of the table below, with its fix and the run or
+reset. Five faults found during design and verification follow them (R12 to
+R16). Each finding is a row of the table below, with its fix and the run or
 check that covers it, named as in the specification, section 12, or by its
 run record.
 
@@ -92,4 +92,9 @@ R15   The testbench completed frame 0 of    low       The testbench completes fr
       the hop timer started. The frame had            timer starts (the specification,
       begun while the receivers were still            section 12).
       in reset, and they dropped it.
+R16   Synthesis merged the test-mode        medium    The reset selections are cells of     sign-off
+      selection of the datapath reset                 their own behind ``lib_reset_mux``,   crossings
+      with the pin reset, so ``rst_n``                kept through synthesis.               (signoff-3)
+      reached 5,000 datapath reset pins
+      without a synchronizer.
 ====  ====================================  ========  ====================================  ================
