@@ -1188,6 +1188,9 @@ module rochefort_tb;
     check_control_registers(what);
   endtask
 
+  realtime test_release;
+  int      test_latency;
+
   task automatic test_resets();
     logic [15:0] unused;
     logic [15:0] value;
@@ -1292,6 +1295,29 @@ module rochefort_tb;
     check_control_registers("after rst_n with clk_core stopped");
     wait_compare();
     check_no_slip("resets end");
+
+    // Test mode bypasses the reset synchronizers, so the datapath starts
+    // sooner after the pin reset than in the functional mode
+    monitor_state = MONITOR_OFF;
+    @(posedge clk_core);
+    #(0.3 * core_period);
+    rst_n     = 1'b0;
+    test_mode = 1'b1;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    test_release = $realtime;
+    @(posedge out_clk);
+    test_latency = int'($rtoi(($realtime - 2.0 * core_period - next_core_edge(test_release)) / core_period + 0.5));
+    $display("[%0.1f ns] T0 %0d cycles after rst_n release in test mode", $realtime, test_latency);
+    check(test_latency < latency,
+          $sformatf("T0 %0d cycles after rst_n in test mode, %0d in the functional mode", test_latency, latency));
+    @(posedge clk_core);
+    #(0.3 * core_period);
+    rst_n     = 1'b0;
+    #(RESET_MIN_NS);
+    test_mode = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
   endtask
 
   // ==========================================================================
