@@ -66,6 +66,11 @@ set site_width 0.48
 set rows       [expr {int(ceil($side / $row_height))}]
 set core_side  [expr {$rows * $row_height}]
 set core_side  [expr {ceil($core_side / $site_width) * $site_width}]
+
+# The outline was fixed at RTL freeze from the frozen netlist (559 rows).
+# Later netlists keep it, so the macro rows and pads never move with them.
+set derived_side $core_side
+set core_side    2113.44
 set die_side   [expr {$core_side + 2 * $ring_margin}]
 
 set core_low  $ring_margin
@@ -75,4 +80,4 @@ set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_side $die_side]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_low $core_low $core_high $core_high]
 
 puts [format "outline: cells %.0f um2 with scan, macros %.0f um2" $cell_area $macro_area]
-puts [format "outline: core side %.2f um, die side %.2f um, ring margin %.1f um" $core_side $die_side $ring_margin]
+puts [format "outline: core side %.2f um (derived %.2f um), die side %.2f um, ring margin %.1f um" $core_side $derived_side $die_side $ring_margin]
