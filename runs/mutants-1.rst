@@ -43,3 +43,10 @@ The four others cannot change any output while ``scan_en`` is low:
 After the new tests the check caught 26 of 30 and 20 of 20 (393 s). The four
 above remain survivors because the check's own proof does not finish on
 them.
+
+The reset selection fix of commit b56f022 moved the draw, and a CI run of
+commit 6ab81af caught 25 of 30: the new survivor was ``test_mode``
+stuck at 0 at its pad, which no run could see. The ``resets`` run now
+releases the pin reset in test mode and checks that the hop timer starts
+sooner than in the functional mode (0 cycles against 2). The check then
+passed its bar again (293 s, commit f692654).
