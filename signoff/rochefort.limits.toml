@@ -122,3 +122,13 @@ max = 0
 [[goal]]
 figure = "bench_max_bank_conflicts"
 max = 0
+
+# Outline fixed at RTL freeze: 2,839.20 um square die around a 2,113.44 um square core
+[[goal]]
+figure = "die_area_um2"
+min = 8061000
+max = 8061100
+
+[[goal]]
+figure = "core_area_um2"
+max = 4466700
