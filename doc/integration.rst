@@ -14,7 +14,8 @@ Rochefort-CFR is one flat chip in IHP SG13G2, with its own pad ring of 64 pads
 for a 64-pin QFP, 16 pads on each side. It runs from one 115.2 MHz core clock
 and holds eight single-port banks and four two-port hop buffers. The figures of
 this note come from the placement run (place-1) and its placed database. In
-that run the die is 2,839.20 um square and the core is 2,113.44 um square, with
+that run the die is 2,839.20 um square and the core is 2,113.44 um square (now
+2,113.44 x 2,113.02 um, ending on its last row), with
 its lower-left corner at (362.88, 362.88) um. The chip has not been through
 clock tree synthesis or routing, so every timing figure here is a placement
 estimate with ideal clocks.
@@ -254,7 +255,7 @@ placement run is given below in die coordinates.
 Item                            Value
 ==============================  ==========================================
 Die                             2,839.20 x 2,839.20 um
-Core                            2,113.44 x 2,113.44 um from (362.88, 362.88)
+Core                            2,113.44 x 2,113.02 um from (362.88, 362.88)
 Utilization                     53% at the start, 54.3% after repair
 Keep-out, cells and macros      (362.88, 362.88) to (662.88, 662.88)
 Macro halo                      20 um on each side

@@ -741,6 +741,10 @@ sign-off (run signoff-1). The outline of the frozen netlist is a core of
 change after the freeze needs a reason from a report, a review or a failing
 test, named in its commit.
 
+The core box ends on its last whole row: 2,113.44 um wide and 559 rows of
+3.78 um, 2,113.02 um, high (4.466 mm² of core). Before, the box was square and
+its top 0.42 um held no row. The die stays 2,839.20 um square.
+
 
 10.2 Macro placement
 --------------------

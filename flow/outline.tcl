@@ -73,11 +73,17 @@ set derived_side $core_side
 set core_side    2113.44
 set die_side   [expr {$core_side + 2 * $ring_margin}]
 
-set core_low  $ring_margin
-set core_high [expr {$ring_margin + $core_side}]
+# The core box ends on the last whole row
+set core_rows   [expr {int(floor($core_side / $row_height + 1e-9))}]
+set core_height [expr {$core_rows * $row_height}]
+
+set core_low   $ring_margin
+set core_right [expr {$ring_margin + $core_side}]
+set core_top   [expr {$ring_margin + $core_height}]
 
 set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_side $die_side]
-set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_low $core_low $core_high $core_high]
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_low $core_low $core_right $core_top]
 
 puts [format "outline: cells %.0f um2 with scan, macros %.0f um2" $cell_area $macro_area]
-puts [format "outline: core side %.2f um (derived %.2f um), die side %.2f um, ring margin %.1f um" $core_side $derived_side $die_side $ring_margin]
+puts [format "outline: core %.2f x %.2f um (%d rows; derived side %.2f um), die side %.2f um, ring margin %.1f um" \
+    $core_side $core_height $core_rows $derived_side $die_side $ring_margin]
