@@ -12,7 +12,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Setup and hold are repaired once more on extracted wires
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/routed_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/routed_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Fill cells

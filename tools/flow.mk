@@ -40,7 +40,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc constraints/flow.sdc fl
 	flow/pads.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/write_def.tcl
 CTS_INPUTS       = $(STAMPS)/place.hash flow/clock.mk flow/clock_prepare.tcl flow/clock_repair.tcl
-ROUTE_INPUTS     = $(STAMPS)/cts.hash flow/route.mk flow/macro_antennas.tcl flow/routed_repair.tcl
+ROUTE_INPUTS     = $(STAMPS)/cts.hash flow/route.mk flow/macro_antennas.tcl tools/routed_repair.tcl
 FINAL_INPUTS     = $(STAMPS)/route.hash
 
 $(STAMPS)/synth.hash: stamp-always
