@@ -44,6 +44,10 @@ METAL_TO_METAL       = 0.42
 METAL_TO_TRANS       = 1.0
 METAL_SPACE          = 0.45
 
+# The kit's fill to fill spacing rules (Activ, GatPoly and Metal1 to Metal5
+# filler space), which the finished fill is held to
+FILL_RULES = {"ACTIV": 0.42, "POLY": 0.80, "M1": 0.42, "M2": 0.42, "M3": 0.42, "M4": 0.42, "M5": 0.42}
+
 ACTIV_TO_ACTIV       = 0.42
 ACTIV_TO_GATE        = 1.1
 ACTIV_TO_WELL        = 1.0
@@ -135,10 +139,18 @@ def edge_band(region, distance):
     return region.sized(um(distance)) - region.sized(-um(distance))
 
 
-def place(area, passes):
+def place(area, passes, space):
+    """Fill the area pass by pass, keeping every shape at least `space`
+    from every other shape of the group.
+
+    fill_region fits each polygon of the area on an origin of its own, so
+    shapes in two neighbouring polygons of one pass can stand closer than
+    the pattern's step allows. Such shapes are dropped here, and the area
+    they would have taken stays out of the later passes."""
     target = state["target"]
     placed = {}
-    for name, _layer, _width, _height, xstep, ystep, margin in passes:
+    accepted = ShapeIndex(space)
+    for name, _layer, width, height, xstep, ystep, margin in passes:
         if area.is_empty():
             break
         cell_index, box = state["cells"][name]
@@ -154,11 +166,40 @@ def place(area, passes):
                 step = um(GRID)
                 x = int(round(trans.disp.x / step)) * step
                 y = int(round(trans.disp.y / step)) * step
-                points.append((x, y))
+                if accepted.add(x, y, um(width), um(height)):
+                    points.append((x, y))
         target.clear_insts()
         placed[name] = points
         area = remaining
     return placed
+
+
+class ShapeIndex:
+    """Boxes on a coarse grid of buckets, for a spacing test of new boxes
+    against the accepted ones."""
+
+    BUCKET = um(10.0)
+
+    def __init__(self, space):
+        self.space = um(space)
+        self.buckets = {}
+
+    def add(self, x, y, width, height):
+        box = (x, y, x + width, y + height)
+        low_x, low_y = (x - self.space) // self.BUCKET, (y - self.space) // self.BUCKET
+        high_x, high_y = (box[2] + self.space) // self.BUCKET, (box[3] + self.space) // self.BUCKET
+        for bx in range(low_x, high_x + 1):
+            for by in range(low_y, high_y + 1):
+                for other in self.buckets.get((bx, by), ()):
+                    # Closer than the space in both directions is too close
+                    # in any metric; a space of exactly the rule is kept
+                    if (box[0] < other[2] + self.space and other[0] < box[2] + self.space and
+                            box[1] < other[3] + self.space and other[1] < box[3] + self.space):
+                        return False
+        for bx in range(x // self.BUCKET, box[2] // self.BUCKET + 1):
+            for by in range(y // self.BUCKET, box[3] // self.BUCKET + 1):
+                self.buckets.setdefault((bx, by), []).append(box)
+        return True
 
 
 def box_region(points, width, height):
@@ -199,7 +240,7 @@ def fill_tile(tile):
         area = usable(keepout, 0.25)
         allowed[metal] = area.area()
         drawn[metal] = (metal_shapes & db.Region(box)).area()
-        result.update(place(area, patterns()[metal]))
+        result.update(place(area, patterns()[metal], FILL_RULES[metal]))
 
     # Activ
     activ = shapes(ACTIV, window)
@@ -216,7 +257,7 @@ def fill_tile(tile):
     area = usable(keepout, 0.6)
     allowed["ACTIV"] = area.area()
     drawn["ACTIV"] = (activ & db.Region(box)).area()
-    placed = place(area, patterns()["ACTIV"])
+    placed = place(area, patterns()["ACTIV"], FILL_RULES["ACTIV"])
     result.update(placed)
 
     # GatPoly, kept clear of the new Activ fill as well
@@ -234,7 +275,7 @@ def fill_tile(tile):
     area = usable(keepout, 0.45)
     allowed["POLY"] = area.area()
     drawn["POLY"] = (gatpoly & db.Region(box)).area()
-    result.update(place(area, patterns()["POLY"]))
+    result.update(place(area, patterns()["POLY"], FILL_RULES["POLY"]))
     return tile, result, allowed, drawn
 
 
@@ -248,6 +289,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--report", default=None)
+    parser.add_argument("--fault", choices=["close_pair"], default=None,
+                        help="a deliberate bad fill for the check's own test: one extra shape 0.30 um from another")
     args = parser.parse_args()
     start = time.time()
 
@@ -314,6 +357,27 @@ def main():
                                 totals[group] = totals.get(group, 0) + value
                     handle.write(f"{wx / 1000:.0f},{wy / 1000:.0f}" + "".join(
                         f" {100 * totals.get(group, 0) / window.area():6.1f}" for group in patterns()) + "\n")
+
+    if args.fault == "close_pair":
+        name = "FILL_M2_S"
+        x, y = placements[name][len(placements[name]) // 2]
+        placements[name].append((x + um(1.0 + 0.30), y))
+        print(f"fault: extra {name} at {(x + um(1.3)) / 1000:.3f}, {y / 1000:.3f}")
+
+    # Fill to fill spacing of the finished fill, each layer against its rule
+    failures = 0
+    for group, passes in patterns().items():
+        region = db.Region()
+        for name, _layer, width, height, *_steps in passes:
+            region += box_region(placements.get(name, []), width, height)
+        pairs = region.space_check(um(FILL_RULES[group]))
+        count = pairs.count()
+        print(f"{group:6s} fill to fill space under {FILL_RULES[group]:.2f} um: {count}")
+        for pair in list(pairs.each())[:5]:
+            print(f"       {pair.to_s()}")
+        failures += count
+    if failures:
+        raise SystemExit(f"fill: {failures} fill to fill spaces under the rule")
 
     # Fill cells into the top cell
     for group, passes in patterns().items():
