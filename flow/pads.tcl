@@ -8,7 +8,8 @@
 
 # North and south run west to east, east and west run south to north. A port
 # name stands for its signal pad. VDD and VSS are core supply pads, IOVDD and
-# IOVSS are I/O supply pads, each taken in the order of their instance names.
+# IOVSS are I/O supply pads. Each side takes the supply pads whose instance
+# names carry its letter (u_pad_n_vdd_0 on the north), in name order.
 set pad_order(IO_NORTH) {
     IOVDD IOVSS VDD VSS VDD VSS VSS clk_core VDD flag_overload flag_irq
     IOVDD IOVSS out_clk out_strobe out_sel
@@ -41,16 +42,21 @@ set supply_masters {
     IOVDD sg13g2_IOPadIOVdd
     IOVSS sg13g2_IOPadIOVss
 }
-foreach {kind master} $supply_masters {
-    set supply_pads($kind) {}
+set side_letter {IO_NORTH n IO_EAST e IO_SOUTH s IO_WEST w}
+foreach {row letter} $side_letter {
+    foreach {kind master} $supply_masters {
+        set supply_pads($letter,$kind) {}
+    }
 }
 
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     set master [[$inst getMaster] getName]
     foreach {kind supply_master} $supply_masters {
-        if {$master eq $supply_master} {
-            lappend supply_pads($kind) $inst
+        if {$master ne $supply_master} continue
+        if {![regexp {^u_pad_([nesw])_} [$inst getName] -> letter]} {
+            utl::error FLW 905 "pads: supply pad [$inst getName] names no side"
         }
+        lappend supply_pads($letter,$kind) $inst
     }
     set pad_pin [$inst findITerm pad]
     if {$pad_pin ne "NULL" && [$pad_pin getNet] ne "NULL"} {
@@ -62,13 +68,15 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 
 set pads_by_row {}
 foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+    set letter [dict get $side_letter $row]
     set names {}
     foreach entry $pad_order($row) {
-        if {[info exists supply_pads($entry)]} {
-            if {![llength $supply_pads($entry)]} {
-                utl::error FLW 901 "pads: the netlist has fewer $entry pads than the ring needs"
+        if {[info exists supply_pads($letter,$entry)]} {
+            set key $letter,$entry
+            if {![llength $supply_pads($key)]} {
+                utl::error FLW 901 "pads: the netlist has fewer $entry pads named for $row than the ring needs"
             }
-            set supply_pads($entry) [lassign $supply_pads($entry) inst]
+            set supply_pads($key) [lassign $supply_pads($key) inst]
         } elseif {[info exists signal_pad($entry)]} {
             set inst $signal_pad($entry)
             unset signal_pad($entry)
@@ -80,9 +88,9 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
     dict set pads_by_row $row $names
 }
 
-foreach kind [array names supply_pads] {
-    if {[llength $supply_pads($kind)]} {
-        utl::error FLW 903 "pads: [llength $supply_pads($kind)] $kind pads have no place in the ring"
+foreach key [array names supply_pads] {
+    if {[llength $supply_pads($key)]} {
+        utl::error FLW 903 "pads: [llength $supply_pads($key)] pads ($key) have no place in the ring"
     }
 }
 if {[array size signal_pad]} {

@@ -238,13 +238,22 @@ foreach inst [$block getInsts] {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {$y > [$core yMax]} {
+        set side north
         lappend seen(north) [list $x $label]
     } elseif {$y < [$core yMin]} {
+        set side south
         lappend seen(south) [list $x $label]
     } elseif {$x > [$core xMax]} {
+        set side east
         lappend seen(east) [list $y $label]
     } else {
+        set side west
         lappend seen(west) [list $y $label]
+    }
+
+    # Instance names carry their side's letter
+    if {![regexp {^u_pad_([nesw])_} [$inst getName] -> letter] || $letter ne [string index $side 0]} {
+        fail "[$inst getName] stands on the $side side"
     }
 }
 foreach side {north east south west} {
