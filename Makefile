@@ -111,8 +111,11 @@ ci:
 		echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
 	done
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: layout
-	signoff run signoff/rochefort.toml; status=$$?; \
+	signoff run signoff/rochefort.toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k --no-print-directory four_state four_state_fault four_state_final four_state_final_fault \
 		scan_shift_final scan_shift_final_fault check-floorplan em || status=1; \
 	exit $$status
