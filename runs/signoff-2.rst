@@ -30,6 +30,31 @@ items failed.
   repair buffers are one size too small; a resize by ECO on the routed
   database is the fix, not yet made.
 
-Both stand in ``signoff/pending``. The DRC of the new fill, LVS, IR drop,
-power and the record were still running when this record was written; the
-run's ``report.json`` under ``build/signoff/rochefort`` holds their result.
+Both stood in ``signoff/pending``. LVS (22 of 22), IR drop (2 of 2), power
+(6 of 6), routing (6 of 6), rtl (7 of 7) and mutants (2 of 2) passed before the
+session ended. The run was stopped with the session while its DRC was
+running, so it wrote no ``report.json``, no DRC verdict and no record.
+
+What was seen of that DRC afterwards comes from the kit deck's own result
+files (``drc/*.lyrdb``), which had all been written: the density deck and the
+front-end, well and four of the extra-rule decks held no marker. One
+extra-rule deck held 245 fill spacing markers, all between shapes of the
+project's own fill, and the back-end deck held 859 Pad.fR markers at the
+bond pads, which the sign-off command notes and does not count.
+
+=========  =======  =========================================
+Rule       Markers  Where
+=========  =======  =========================================
+M1Fil.b    1        own fill, 0.35 um between two shapes
+M2Fil.b    95       own fill, 0.18 to 0.36 um
+M3Fil.b    127      own fill
+M4Fil.b    10       own fill
+M5Fil.b    12       own fill
+Pad.fR     859      bond pad against its I/O cell (not counted)
+=========  =======  =========================================
+
+The fill spacing markers are fixed in the fill script (each pass drops a
+shape closer than the rule to one already placed, and the script checks the
+spacing of every fill layer before it writes). The DRC verdict of that run is
+unknown: these counts are read from the deck's files, not from the sign-off
+command's report.
