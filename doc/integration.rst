@@ -453,3 +453,147 @@ clock gates (``sg13g2_slgcp_1``) take it as their test enable. The tester holds
 ``rst_n`` high and ``spi_cs_n`` low during test, because ``spi_cs_n`` high
 resets the SPI frame logic. The SRAMs are not scanned, and their BIST ports are
 tied off.
+
+
+6. Hand-off views
+=================
+
+6.1 Views
+---------
+
+The views for chip integration and the board are written from the final
+routed database (``build/layout/final.odb``) by ``make views``, and
+``make check-views`` reads each of them back. The GDS is the sign-off file
+itself, with seal ring and fill. Every other view comes from an OpenROAD
+session of its own on the routed database. The views are listed below.
+
+=====================  ====================================  ==============================  ===============================
+View                   File under ``build/views/``           Made from                       Leaves out
+=====================  ====================================  ==============================  ===============================
+GDS                    ``rochefort_chip.gds``                ``build/layout/final.gds``,     Nothing
+                                                             copied
+LEF abstract           ``rochefort_chip.lef``                Routed database, with the       The inner layout, since every
+                                                             bond pads as pins               layer is one obstruction over
+                                                                                             the die
+Netlist                ``rochefort_chip.v``                  Routed database                 Supplies, and the fill, pad
+                                                                                             filler, corner and bond pad
+                                                                                             cells
+Netlist with supplies  ``rochefort_chip_pg.v``               Routed database                 The fill, pad filler, corner
+                                                                                             and bond pad cells
+Liberty model          ``rochefort_chip_CORNER.lib``         Routed database, the corner's   The scan modes, minimum clock
+                                                             SPEF, functional constraints    to output delays and
+                                                                                             ``out_clk`` as a clock
+Parasitics             ``rochefort_chip_CORNER.spef``        Extraction of the routed        Supply nets, the 42 pad nets
+                                                             database                        and 128 nets with one pin
+Constraints            ``rochefort_chip_MODE.sdc``           ``constraints/MODE.sdc`` as     Comments, Tcl variables and
+                                                             the timer reads it              propagated clocks
+=====================  ====================================  ==============================  ===============================
+
+CORNER is one of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, and MODE one of ``func``, ``scan_shift`` and
+``scan_capture``. The corners use the kit's Liberty and wiring listed below.
+
+==================  ================================  =================  ==========
+Corner              Standard cells and pads           SRAMs              Wiring
+==================  ================================  =================  ==========
+slow_1p08V_125C     1.08 V, pads 3.0 V, 125 C         1.08 V, 125 C      Maximum
+typ_1p20V_25C       1.20 V, pads 3.3 V, 25 C          1.20 V, 25 C       Nominal
+fast_1p32V_m40C     1.32 V, pads 3.6 V, −40 C         1.32 V, −55 C      Minimum
+==================  ================================  =================  ==========
+
+
+6.2 Pins
+--------
+
+The abstract has one pin for each of the 42 signals and one for each supply
+net (VDD, VSS, IOVDD and IOVSS), with a port on each of its bond pads, 64 ports
+in all. Every port is the 70 x 70 um bond pad on TopMetal2, where the package
+bonds. The routed database holds the signal terminals on the pads' Metal5 and
+the core supply terminals on the grid's stripes, so the abstract's pins are
+rebuilt from the bond pad instances and differ from the database's terminals.
+
+
+6.3 Timing models
+-----------------
+
+Each model is written in an OpenROAD session that holds only its corner's
+Liberty and SPEF, because with several corners loaded the fast model gets the
+slow corner's delays. The session reads the functional constraints without
+any ``set_driving_cell``, and the clocks are propagated. The delays therefore
+contain the pad cells, the clock tree, the 1 ns input transition and the 5%
+derates and clock uncertainty of the functional mode. Output delays are
+tables over the load from 1 to 15 pF, which holds the 10 pF board load.
+
+The model has four clock pins (``clk_core``, ``spi_sclk``, ``i2s_am_bclk`` and
+``i2s_drm_bclk``) with their insertion delays. The forwarded clock is removed
+before the model is written, because a generated clock on the ``out_clk`` pin
+would relate that pin to itself. ``out_clk`` then has a clock-to-output arc
+from ``clk_core`` like the bus, and the bus timing at the board is the
+difference of the two arcs. The models give the maximum clock-to-output delay
+of each corner only, so hold at the board is taken from the fast model.
+``test_mode`` and ``scan_en`` are held low and have no arcs, and ``rst_n``,
+``mute`` and ``scan_in[3:0]`` have setup checks without hold, as in the
+constraints.
+
+
+6.4 Parasitics
+--------------
+
+The kit's extraction rules for OpenRCX (``rcx_patterns.rules`` of the flow's
+platform) are nominal only. The typical SPEF is that extraction. The maximum
+and minimum SPEFs scale it by the mean spread of the kit's min and max rule
+sets against their nominal set, with the factors below.
+
+==========  ==========  ======================  ====================
+Wiring      Resistance  Coupling capacitance    Ground capacitance
+==========  ==========  ======================  ====================
+Maximum     1.21        1.10                    1.15
+Nominal     1.00        1.00                    1.00
+Minimum     0.79        0.90                    0.86
+==========  ==========  ======================  ====================
+
+Sign-off extracts its own parasitics and reads none of these files. Each pad
+net joins its bond pad by overlapping metal, so the 42 pad nets have no wire
+and no SPEF entry.
+
+
+6.5 Constraints
+---------------
+
+Each mode's file holds the constraints as the timer has them after reading
+``constraints/MODE.sdc`` from the project's root, as sign-off reads it, with
+``scan_common.sdc`` sourced and every object list resolved to ports and pins.
+The clocks are ideal in the files, and a reader of the routed netlist must
+set them propagated, as sign-off does.
+
+
+6.6 Checks
+----------
+
+``make check-views`` reads every view back. Its checks, and their results on
+the current routed layout, are listed below.
+
+================  ========================================================  ==================================
+View              Check                                                     Result
+================  ========================================================  ==================================
+GDS               Equal to the sign-off GDS, byte for byte                  Equal
+LEF abstract      Read with the technology LEF. Every port is a 70 x 70     42 signal and 4 supply pins,
+                  um TopMetal2 rectangle on one bond pad of the routed      64 ports, 16 on each side
+                  DEF whose instance carries the pin's name. Sides,
+                  directions and supply pairs follow section 2.1
+Netlists          Same ports, wires and instances, and the same             84,308 instances, 168,756
+                  connections but for supply pins. Every instance has a     supply pin connections
+                  supply pin
+Liberty models    Read by OpenSTA. Pins as in section 2.1, the four         46 pins, 4 clocks and 53 arcs at
+                  clock pins, a clock-to-output arc on every output, a      each corner, 296 delays in order
+                  setup check on every timed input, insertion delays on
+                  the clocks and no arc from an output. Voltage and
+                  temperature of the corner, and every delay falling
+                  from slow to typical to fast
+Parasitics        One entry for each routed signal net and no other.        81,745 nets at each corner,
+                  Read by OpenSTA                                           1,042, 919 and 803 pF in all
+Constraints       No ``source``. Clocks, worst and total setup and hold     Alike in all three modes
+                  slack, failing endpoints and ``check_setup`` equal to
+                  those of ``constraints/MODE.sdc`` at the slow corner
+                  without wires
+================  ========================================================  ==================================
