@@ -7,6 +7,7 @@ LAYOUT  = $(BUILD)/layout
 
 include tools/flow.mk
 include tools/sim.mk
+include scripts/views/views.mk
 
 .PHONY: synth floorplan placed cts routed layout layout-reports timing ci signoff check-floorplan check-constraints early images equivalence
 
@@ -114,10 +115,10 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: layout
+signoff: layout views
 	signoff run signoff/rochefort.toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k --no-print-directory four_state four_state_fault four_state_final four_state_final_fault \
-		scan_shift_final scan_shift_final_fault check-floorplan em || status=1; \
+		scan_shift_final scan_shift_final_fault check-floorplan em check-views || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
