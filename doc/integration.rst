@@ -45,93 +45,17 @@ Pins are numbered anticlockwise as seen from the top, with the die's north
 edge at the top of the package and pin 1 the northernmost pad of the west
 side. Pins 1 to 16 run down the west side, 17 to 32 along the south side from
 west to east, 33 to 48 up the east side and 49 to 64 along the north side from
-east to west. The pad ring script lists each side in one direction (west to
-east on the north and south, south to north on the east and west), and the
-placed database confirms that order. The pin numbers are derived from it and
-must be checked against the footprint of the previous board, whose side order
-the ring keeps.
+east to west. The numbers must be checked against the footprint of the
+previous board, whose side order the ring keeps.
 
 Every pad cell is 80 x 180 um and stands 140 um inside the die edge, with its
-70 um bond pad in the band outside it. The pads are 134 um apart. The position
-in the table is the pad's centre along its side, measured from the die's west
-edge on the north and south sides and from its south edge on the east and west
-sides. The 64 pins are listed below in package order.
-
-====  ======  ========  ==========================  ==================  ===================  ===========
-Pin   Side    At (um)   Instance                    Signal              Cell                 Direction
-====  ======  ========  ==========================  ==================  ===================  ===========
-1     west    2,424     ``u_pad_w_iovss_1``         IOVSS               sg13g2_IOPadIOVss    I/O ground
-2     west    2,290     ``u_pad_w_iovdd_1``         IOVDD               sg13g2_IOPadIOVdd    I/O supply
-3     west    2,156     ``u_pad_w_vss_1``           VSS                 sg13g2_IOPadVss      core ground
-4     west    2,022     ``u_pad_w_vdd_1``           VDD                 sg13g2_IOPadVdd      core supply
-5     west    1,888     ``u_pad_w_mute``            ``mute``            sg13g2_IOPadIn       in
-6     west    1,754     ``u_pad_w_i2s_drm_sdata``   ``i2s_drm_sdata``   sg13g2_IOPadIn       in
-7     west    1,620     ``u_pad_w_i2s_drm_lrclk``   ``i2s_drm_lrclk``   sg13g2_IOPadIn       in
-8     west    1,486     ``u_pad_w_i2s_drm_bclk``    ``i2s_drm_bclk``    sg13g2_IOPadIn       in
-9     west    1,352     ``u_pad_w_i2s_am_sdata``    ``i2s_am_sdata``    sg13g2_IOPadIn       in
-10    west    1,218     ``u_pad_w_i2s_am_lrclk``    ``i2s_am_lrclk``    sg13g2_IOPadIn       in
-11    west    1,084     ``u_pad_w_i2s_am_bclk``     ``i2s_am_bclk``     sg13g2_IOPadIn       in
-12    west    950       ``u_pad_w_rst_n``           ``rst_n``           sg13g2_IOPadIn       in
-13    west    816       ``u_pad_w_vss_0``           VSS                 sg13g2_IOPadVss      core ground
-14    west    682       ``u_pad_w_vdd_0``           VDD                 sg13g2_IOPadVdd      core supply
-15    west    548       ``u_pad_w_iovss_0``         IOVSS               sg13g2_IOPadIOVss    I/O ground
-16    west    414       ``u_pad_w_iovdd_0``         IOVDD               sg13g2_IOPadIOVdd    I/O supply
-17    south   414       ``u_pad_s_spi_sclk``        ``spi_sclk``        sg13g2_IOPadIn       in
-18    south   548       ``u_pad_s_spi_cs_n``        ``spi_cs_n``        sg13g2_IOPadIn       in
-19    south   682       ``u_pad_s_spi_mosi``        ``spi_mosi``        sg13g2_IOPadIn       in
-20    south   816       ``u_pad_s_spi_miso``        ``spi_miso``        sg13g2_IOPadOut16mA  out
-21    south   950       ``u_pad_s_test_mode``       ``test_mode``       sg13g2_IOPadIn       in
-22    south   1,084     ``u_pad_s_scan_en``         ``scan_en``         sg13g2_IOPadIn       in
-23    south   1,218     ``u_pad_s_vdd_0``           VDD                 sg13g2_IOPadVdd      core supply
-24    south   1,352     ``u_pad_s_vss_0``           VSS                 sg13g2_IOPadVss      core ground
-25    south   1,486     ``u_pad_s_scan_in_0``       ``scan_in[0]``      sg13g2_IOPadIn       in
-26    south   1,620     ``u_pad_s_scan_in_1``       ``scan_in[1]``      sg13g2_IOPadIn       in
-27    south   1,754     ``u_pad_s_scan_in_2``       ``scan_in[2]``      sg13g2_IOPadIn       in
-28    south   1,888     ``u_pad_s_scan_in_3``       ``scan_in[3]``      sg13g2_IOPadIn       in
-29    south   2,022     ``u_pad_s_scan_out_0``      ``scan_out[0]``     sg13g2_IOPadOut16mA  out
-30    south   2,156     ``u_pad_s_scan_out_1``      ``scan_out[1]``     sg13g2_IOPadOut16mA  out
-31    south   2,290     ``u_pad_s_scan_out_2``      ``scan_out[2]``     sg13g2_IOPadOut16mA  out
-32    south   2,424     ``u_pad_s_scan_out_3``      ``scan_out[3]``     sg13g2_IOPadOut16mA  out
-33    east    414       ``u_pad_e_out_data_0``      ``out_data[0]``     sg13g2_IOPadOut16mA  out
-34    east    548       ``u_pad_e_out_data_1``      ``out_data[1]``     sg13g2_IOPadOut16mA  out
-35    east    682       ``u_pad_e_out_data_2``      ``out_data[2]``     sg13g2_IOPadOut16mA  out
-36    east    816       ``u_pad_e_out_data_3``      ``out_data[3]``     sg13g2_IOPadOut16mA  out
-37    east    950       ``u_pad_e_out_data_4``      ``out_data[4]``     sg13g2_IOPadOut16mA  out
-38    east    1,084     ``u_pad_e_out_data_5``      ``out_data[5]``     sg13g2_IOPadOut16mA  out
-39    east    1,218     ``u_pad_e_out_data_6``      ``out_data[6]``     sg13g2_IOPadOut16mA  out
-40    east    1,352     ``u_pad_n_iovdd_1``         IOVDD               sg13g2_IOPadIOVdd    I/O supply
-41    east    1,486     ``u_pad_n_iovss_1``         IOVSS               sg13g2_IOPadIOVss    I/O ground
-42    east    1,620     ``u_pad_e_out_data_7``      ``out_data[7]``     sg13g2_IOPadOut16mA  out
-43    east    1,754     ``u_pad_e_out_data_8``      ``out_data[8]``     sg13g2_IOPadOut16mA  out
-44    east    1,888     ``u_pad_e_out_data_9``      ``out_data[9]``     sg13g2_IOPadOut16mA  out
-45    east    2,022     ``u_pad_e_out_data_10``     ``out_data[10]``    sg13g2_IOPadOut16mA  out
-46    east    2,156     ``u_pad_e_out_data_11``     ``out_data[11]``    sg13g2_IOPadOut16mA  out
-47    east    2,290     ``u_pad_e_out_data_12``     ``out_data[12]``    sg13g2_IOPadOut16mA  out
-48    east    2,424     ``u_pad_e_out_data_13``     ``out_data[13]``    sg13g2_IOPadOut16mA  out
-49    north   2,424     ``u_pad_n_out_sel``         ``out_sel``         sg13g2_IOPadOut16mA  out
-50    north   2,290     ``u_pad_n_out_strobe``      ``out_strobe``      sg13g2_IOPadOut16mA  out
-51    north   2,156     ``u_pad_n_out_clk``         ``out_clk``         sg13g2_IOPadOut16mA  out
-52    north   2,022     ``u_pad_n_iovss_0``         IOVSS               sg13g2_IOPadIOVss    I/O ground
-53    north   1,888     ``u_pad_n_iovdd_0``         IOVDD               sg13g2_IOPadIOVdd    I/O supply
-54    north   1,754     ``u_pad_n_flag_irq``        ``flag_irq``        sg13g2_IOPadOut16mA  out
-55    north   1,620     ``u_pad_n_flag_overload``   ``flag_overload``   sg13g2_IOPadOut16mA  out
-56    north   1,486     ``u_pad_n_vdd_2``           VDD                 sg13g2_IOPadVdd      core supply
-57    north   1,352     ``u_pad_n_clk_core``        ``clk_core``        sg13g2_IOPadIn       in
-58    north   1,218     ``u_pad_n_vss_2``           VSS                 sg13g2_IOPadVss      core ground
-59    north   1,084     ``u_pad_n_vss_1``           VSS                 sg13g2_IOPadVss      core ground
-60    north   950       ``u_pad_n_vdd_1``           VDD                 sg13g2_IOPadVdd      core supply
-61    north   816       ``u_pad_n_vss_0``           VSS                 sg13g2_IOPadVss      core ground
-62    north   682       ``u_pad_n_vdd_0``           VDD                 sg13g2_IOPadVdd      core supply
-63    north   548       ``u_pad_e_iovss_0``         IOVSS               sg13g2_IOPadIOVss    I/O ground
-64    north   414       ``u_pad_e_iovdd_0``         IOVDD               sg13g2_IOPadIOVdd    I/O supply
-====  ======  ========  ==========================  ==================  ===================  ===========
-
-The ring takes the supply pads of one kind in the order of their instance
-names, not by the side letter in the name. ``u_pad_e_iovdd_0`` and
-``u_pad_e_iovss_0`` therefore stand at the west end of the north side (pins 64
-and 63), and ``u_pad_n_iovdd_1`` and ``u_pad_n_iovss_1`` at the middle of the
-east side (pins 40 and 41). The pads of one kind are the same cell on the same
-net, so only their names differ from the grouping of the chip top.
+70 um bond pad in the band outside it. The pads are 134 um apart. Each pad's
+instance name carries the letter of its side (``u_pad_n_vdd_0`` on the north),
+and the floorplan check fails a pad placed on another side. The complete pin
+list of the routed layout, with each pin's pad cell, supply domain, pad delay
+and slack at both corners and an estimate of the package's share of the board
+budgets, is given in the Rochefort-CFR pad list and package timing, sections
+2 to 4.
 
 
 2.2 Pad cells
