@@ -768,6 +768,148 @@ signals of the north pads cross set A in the gap between ``bank_a1`` and
 lists them.
 
 
+10.3 Bank read and write paths
+------------------------------
+
+The figures of this section are those of the routed layout of commit 00e970c,
+timed in the functional mode with the wires extracted by the platform's rules.
+Setup counts at the slow corner (1.08 V, 125 C) and hold at the fast corner
+(1.32 V, −40 C). The kit's SRAM views stop at −55 C, so the fast-corner figures
+of the stages that start or end at a macro (R2, R3 and W4) come from the macros
+at −55 C with the standard cells at −40 C. They are marked with a dagger.
+``make layout-figures`` writes the figures again into ``bank_paths.txt`` among
+the layout's reports, and the tables of places, distances and slacks below
+copy its blocks.
+
+The twelve macros stand as the next table gives. The place is the lower-left
+corner in die coordinates, the pin edge is the edge that holds the macro's
+signal pins, and the port is the bank port of the transform engine
+(``u_core.u_fft.g_port[p]``) whose input register drives the bank's address.
+
+============  ====================  ===========  ========  ====
+Macro         Place (um)            Orientation  Pin edge  Port
+============  ====================  ===========  ========  ====
+``bank_a0``   458.82, 2,284.56      R0           South     0
+``bank_a1``   915.78, 2,284.56      R0           South     1
+``bank_a2``   1,372.26, 2,284.56    R0           South     2
+``bank_a3``   1,828.74, 2,284.56    R0           South     3
+``bank_b0``   458.82, 662.88        MX           North     4
+``bank_b1``   915.78, 362.88        MX           North     5
+``bank_b2``   1,372.26, 362.88      MX           North     6
+``bank_b3``   1,828.74, 362.88      MX           North     7
+``hop_in0``   362.96, 1,519.39      R0           South     −
+``hop_in1``   362.96, 1,099.61      MX           North     −
+``hop_out0``  1,790.48, 1,519.39    R0           South     −
+``hop_out1``  1,790.48, 1,099.61    MX           North     −
+============  ====================  ===========  ========  ====
+
+The stages of section 3 are timed between the registers of the table below.
+Names stand below ``u_core.u_fft``, and ``p`` is the bank's port. Edge 0 of a
+write is the engine's write lane register, which takes the butterfly's output,
+the clip lanes' results or the framer's words.
+
+=====  =====  =====================  ================================  =================================
+Stage  Edges  Name                   Launch                            Capture
+=====  =====  =====================  ================================  =================================
+R1     0, 1   Address to bank        ``u_address_generator.lane_*``    ``g_port[p].u_port.input_*``
+R2     1, 2   Bank takes address     ``g_port[p].u_port.input_*``      Macro pins ``A_ADDR``, ``A_MEN``,
+                                                                       ``A_REN``
+R3     2, 3   Data captured          Macro, ``A_CLK`` to ``A_DOUT``    ``g_port[p].u_port.output_*``
+R4     3, 4   Read transport         ``g_port[p].u_port.output_*``     ``g_port[p].u_port.transport_*``
+R5     4, 5   Crossbar to butterfly  ``g_port[p].u_port.transport_*``  ``input_data``, ``input_valid``,
+                                                                       ``input_tag``, ``rd_valid``
+W1     0, 1   Write crossbar         ``write_lane_*``                  ``g_port[p].u_port.crossbar_*``
+W2     1, 2   Write transport        ``g_port[p].u_port.crossbar_*``   ``g_port[p].u_port.carry_*``
+W3     2, 3   Data at bank           ``g_port[p].u_port.carry_*``      ``g_port[p].u_port.input_*``
+W4     3, 4   Bank takes data        ``g_port[p].u_port.input_*``      Macro pins ``A_DIN``, ``A_WEN``,
+                                                                       ``A_ADDR``, ``A_MEN``
+=====  =====  =====================  ================================  =================================
+
+The registers of each group lie at the median distances of the next table, in
+um. A distance is the Manhattan distance from the register's cell centre to the
+nearest pin of the bank's port (clock, controls, address and data).
+
+=======  =======  ========  ======  =========  =========  =======  ========  =====
+Bank     Address  Input     Output  Transport  Butterfly  Lane     Crossbar  Carry
+         (R0)     (R1, W3)  (R3)    (R4)       (R5)       (W0)     (W1)      (W2)
+=======  =======  ========  ======  =========  =========  =======  ========  =====
+bank_a0  1,732.3  840.5     41.5    983.3      1,350.8    1,291.6  905.8     876.6
+bank_a1  1,275.3  891.3     136.2   548.9      893.9      915.2    968.2     955.1
+bank_a2  1,054.5  758.0     36.2    319.2      534.6      1,133.3  898.1     809.8
+bank_a3  1,368.0  898.5     34.1    330.0      669.4      1,589.8  1,040.1   952.9
+bank_b0  1,025.7  93.4      49.4    1,310.3    1,726.5    804.4    216.1     169.0
+bank_b1  868.8    466.9     314.4   944.5      1,569.6    833.0    723.7     569.1
+bank_b2  680.2    449.6     487.8   1,013.0    1,202.4    948.0    764.2     508.6
+bank_b3  962.0    441.2     385.4   1,221.1    1,341.9    1,404.5  823.2     613.1
+=======  =======  ========  ======  =========  =========  =======  ========  =====
+
+Section 3 places the input and output registers within 100 um of the bank's
+pins, which the layout does not do. The input registers of seven banks lie at
+a median of 441 to 899 um, and only those of ``bank_b0`` within 100 um. The
+output registers lie within 50 um at ``bank_a0``, ``bank_a2``, ``bank_a3``
+and ``bank_b0``, and at 136 to 488 um at the other four.
+
+Each stage has the setup slack of the next table at the slow corner, in ns.
+
+=====  =======  =======  =======  =======  =======  =======  =======  =======
+Stage  bank_a0  bank_a1  bank_a2  bank_a3  bank_b0  bank_b1  bank_b2  bank_b3
+=====  =======  =======  =======  =======  =======  =======  =======  =======
+R1     +2.557   +3.492   +3.865   +3.670   +3.033   +3.301   +3.814   +3.608
+R2     +5.505   +5.043   +5.773   +5.753   +5.925   +6.322   +6.055   +6.084
+R3     +0.810   +0.972   +0.901   +0.850   +1.046   +0.874   +0.797   +0.816
+R4     +5.946   +6.053   +5.260   +5.701   +5.295   +5.499   +6.317   +4.672
+R5     +5.518   +5.749   +5.881   +5.398   +5.423   +5.359   +5.860   +5.274
+W1     +1.864   +2.081   +2.499   +1.849   +1.147   +2.063   +2.466   +1.729
+W2     +5.402   +5.160   +5.457   +5.600   +5.708   +5.435   +5.899   +5.355
+W3     +4.532   +5.607   +5.787   +5.781   +4.100   +5.090   +5.581   +5.454
+W4     +5.973   +5.857   +6.218   +5.753   +6.306   +6.557   +6.581   +6.084
+=====  =======  =======  =======  =======  =======  =======  =======  =======
+
+The hold slack at the fast corner is given below, in ns.
+
+=====  =======  =======  =======  =======  =======  =======  =======  =======
+Stage  bank_a0  bank_a1  bank_a2  bank_a3  bank_b0  bank_b1  bank_b2  bank_b3
+=====  =======  =======  =======  =======  =======  =======  =======  =======
+R1     +0.561   +0.545   +0.438   +0.324   +0.552   +0.538   +0.374   +0.354
+R2†    +0.226   +0.169   +0.129   +0.150   +0.169   +0.152   +0.123   +0.147
+R3†    +2.284   +2.222   +2.138   +2.269   +2.160   +2.210   +2.148   +2.231
+R4     +0.281   +0.216   +0.181   +0.234   +0.176   +0.194   +0.143   +0.169
+R5     +0.296   +0.317   +0.264   +0.321   +0.277   +0.332   +0.277   +0.388
+W1     +0.355   +0.325   +0.350   +0.371   +0.295   +0.312   +0.365   +0.388
+W2     +0.180   +0.194   +0.235   +0.144   +0.180   +0.186   +0.166   +0.170
+W3     +0.246   +0.187   +0.200   +0.183   +0.235   +0.240   +0.210   +0.193
+W4†    +0.134   +0.158   +0.122   +0.122   +0.094   +0.120   +0.099   +0.116
+=====  =======  =======  =======  =======  =======  =======  =======  =======
+
+``bank_b0``, which sits above the keep-out at the west end, is the farthest
+bank. The median distance of its address and butterfly input registers from its
+pins is 1,680.8 um, and its write crossbar stage W1 has the least setup slack of
+any write stage, +1.147 ns. The bank stage with the least setup slack is the
+macro's access R3 of ``bank_b2``, +0.797 ns, which allows a period of 7.884 ns
+(126.8 MHz). On this layout the butterfly path from ``u_core.u_fft.radix2`` to
+``u_core.u_fft.u_butterfly.y1s[17]`` fails first when the clock is raised,
+because it has +0.516 ns and allows 8.165 ns.
+
+No region or placement rule is set for the bank port registers. The read and
+write latencies are the counts of registers between the edges of section 3,
+fixed in the RTL, and a placement change can alter a read only by failing the
+setup or hold of one of its stages. Every stage is a path between registers or
+between a register and a macro, which the sign-off timing covers in every mode
+and at every corner, so an ECO that broke one would fail sign-off. The figures
+show no stage that a region would make safer. The distance of the output
+registers hardly moves R3, whose delay is mostly the macro's derated access of
+6.8 ns. The three banks whose output registers lie at 314 to 488 um keep +0.797
+to +0.874 ns, against +0.810 to +1.046 ns at the four banks within 50 um. The
+input registers keep at least +5.043 ns of setup in R2 and W4 at their present
+distances, while their hold into the macro's pins falls as they come closer. At
+the slow corner ``bank_b0``, whose input registers are the nearest, has
++0.235 ns in W4 against +0.278 to +0.471 ns at the other banks, and at the fast
+corner it has the least hold of all bank stages, +0.094 ns (W4†). A region of
+100 um around the pins would therefore take hold margin at the macro inputs from
+every bank and gain little in R3. That hold at the macro inputs is the margin to
+watch after an ECO.
+
+
 11. Power grid and clock tree
 =============================
 
