@@ -6,6 +6,7 @@ BUILD  ?= build
 LAYOUT  = $(BUILD)/layout
 
 include tools/flow.mk
+include scripts/reports/reports.mk
 include tools/sim.mk
 include scripts/views/views.mk
 
@@ -118,7 +119,7 @@ SIGNOFF_FLAGS ?=
 signoff: layout views
 	signoff run signoff/rochefort.toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k --no-print-directory four_state four_state_fault four_state_final four_state_final_fault \
-		scan_shift_final scan_shift_final_fault check-floorplan em check-views || status=1; \
+		scan_shift_final scan_shift_final_fault check-floorplan em check-views layout-figures || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
