@@ -213,11 +213,11 @@ to the butterfly input register, with the stages listed below.
 Edge    Stage                           Register and placement
 ======  ==============================  ============================================
 0       Address generated               Address generator, core centre
-1       Address at the bank             Input register within 100 um of the bank's
-                                        pins
+1       Address at the bank             Input register, placed by timing
+                                        (section 10.3)
 2       Bank captures the address       Macro
-3       Data captured                   Output register within 100 um of the bank's
-                                        pins
+3       Data captured                   Output register, placed by timing
+                                        (section 10.3)
 4       Transport                       Register half-way to the core centre
 5       Crossbar to butterfly           Butterfly input register
 ======  ==============================  ============================================
@@ -231,16 +231,17 @@ Edge    Stage                           Register and placement
 0       Butterfly result                Butterfly output register
 1       Write crossbar                  Crossbar register, core centre
 2       Transport                       Register half-way to the bank
-3       Data at the bank                Input register within 100 um of the bank's
-                                        pins
+3       Data at the bank                Input register, placed by timing
+                                        (section 10.3)
 4       Bank captures the data          Macro
 ======  ==============================  ============================================
 
 The clip lanes and the framer's load path use the same read and write pipelines.
 The bank's clock-to-output delay at the slow corner is 6.4 ns in the kit's
 Liberty view of the macro, so the capture stage from edge 2 to edge 3 keeps
-about 1.3 ns after 5% derate, 250 ps uncertainty and setup. This stage, not the
-butterfly, sets the clock.
+about 1.3 ns after 5% derate, 250 ps uncertainty and setup. It is the bank
+stage with the least slack, but in the routed layout a butterfly path has less
+(section 10.3).
 
 The bank latency probe in the transform engine measures, for each of the eight
 banks, the read latency between edges 0 and 5 and the write latency between
@@ -843,8 +844,9 @@ bank_b2  680.2    449.6     487.8   1,013.0    1,202.4    948.0    764.2     508
 bank_b3  962.0    441.2     385.4   1,221.1    1,341.9    1,404.5  823.2     613.1
 =======  =======  ========  ======  =========  =========  =======  ========  =====
 
-Section 3 places the input and output registers within 100 um of the bank's
-pins, which the layout does not do. The input registers of seven banks lie at
+The plan first placed the input and output registers within 100 um of the
+bank's pins. No rule holds them there, as the decision below explains, and
+the input registers of seven banks lie at
 a median of 441 to 899 um, and only those of ``bank_b0`` within 100 um. The
 output registers lie within 50 um at ``bank_a0``, ``bank_a2``, ``bank_a3``
 and ``bank_b0``, and at 136 to 488 um at the other four.
