@@ -87,7 +87,9 @@
       "+test=soft_reset",
       "+test=spi",
       "+test=resets",
-      "+test=clip_limits"
+      "+test=clip_limits",
+      "+test=reset_spi",
+      "+test=reset_i2s"
     ],
     "timescale": "1ns/1ps"
   },

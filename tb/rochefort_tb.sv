@@ -334,6 +334,10 @@ module rochefort_tb;
   int          frames_sent_am;
   int          frames_sent_drm;
 
+  // Frame completions lie this far past a core edge, in core periods
+  localparam real AM_OFFSET  = 0.13;
+  localparam real DRM_OFFSET = 0.29;
+
   task automatic load_frames(string name);
     string am_path;
     string drm_path;
@@ -412,7 +416,8 @@ module rochefort_tb;
   // three bit clocks with lrclk high lead the first frame. A restart after a
   // soft reset sends them as well, because the receiver may not have seen a
   // bit clock since rst_n.
-  task automatic i2s_stream(bit drm, int generation, int count, bit fast_first, realtime offset);
+  task automatic i2s_stream(bit drm, int generation, int count, bit fast_first, realtime offset,
+                           int first);
     realtime period;
     realtime complete;
     realtime start;
@@ -458,10 +463,10 @@ module rochefort_tb;
       end
 
       if (drm) begin
-        left  = drm_frames[frame][47:24];
-        right = drm_frames[frame][23:0];
+        left  = drm_frames[first + frame][47:24];
+        right = drm_frames[first + frame][23:0];
       end else begin
-        left  = am_frames[frame][23:0];
+        left  = am_frames[first + frame][23:0];
         right = 24'd0;
       end
       wait_until(start);
@@ -481,17 +486,18 @@ module rochefort_tb;
     streams_active--;
   endtask
 
-  task automatic i2s_start(int count, bit fast_first);
+  // Sources send frames first to first + count - 1 of the loaded case
+  task automatic i2s_start(int count, bit fast_first, int first = 0);
     int generation;
-    if (count > frames_loaded)
-      count = frames_loaded;
+    if (first + count > frames_loaded)
+      count = frames_loaded - first;
     i2s_generation++;
     generation      = i2s_generation;
     frames_sent_am  = 0;
     frames_sent_drm = 0;
     fork
-      i2s_stream(1'b0, generation, count, fast_first, 0.13 * core_period);
-      i2s_stream(1'b1, generation, count, fast_first, 0.29 * core_period);
+      i2s_stream(1'b0, generation, count, fast_first, AM_OFFSET * core_period, first);
+      i2s_stream(1'b1, generation, count, fast_first, DRM_OFFSET * core_period, first);
     join_none
   endtask
 
@@ -1349,6 +1355,286 @@ module rochefort_tb;
   endtask
 
   // ==========================================================================
+  // reset_spi
+  // ==========================================================================
+  localparam int READ_SWEEP_FIRST = -2;
+  localparam int READ_SWEEP_LAST  = 94;
+  localparam int SOFT_FRAME_LAST  = 15;
+
+  int positions_swept = 0;
+
+  function automatic bit same_edge(realtime measured, realtime predicted);
+    return measured - predicted < 0.5 * core_period && predicted - measured < 0.5 * core_period;
+  endfunction
+
+  task automatic test_reset_spi();
+    logic [15:0] value;
+    logic [15:0] unused;
+    logic [15:0] stale;
+    logic [15:0] fresh;
+    realtime     edge8_time;
+    realtime     start_time;
+    realtime     predicted;
+    string       what;
+    int          read_positions = 0;
+    int          pulse_starts   = 0;
+    int          soft_positions = 0;
+
+    power_up();
+    monitor_state = MONITOR_OFF;
+
+    // rst_n in each core cycle from edge 8 of a read to past edge 16. The
+    // master drops the frame, keeps spi_cs_n low and starts the next frame
+    // at the release, once with a read and once with a write. Bit 15 of the
+    // read value is set, so spi_miso is high after edge 16.
+    for (int step = READ_SWEEP_FIRST; step <= READ_SWEEP_LAST; step++) begin
+      for (int access = 0; access < 2; access++) begin
+        what  = $sformatf("rst_n %0d core cycles after edge 8 of a read, then a read", step);
+        if (access)
+          what = $sformatf("rst_n %0d core cycles after edge 8 of a read, then a write", step);
+        stale = 16'h8000 + 16'(step - READ_SWEEP_FIRST);
+        fresh = 16'h4000 + 16'(step - READ_SWEEP_FIRST);
+        reg_write(REG_CARRIER_LEVEL, stale);
+
+        // One more read on the write pass, so the cut read toggles the
+        // request to 1 on one pass and to 0 on the other
+        if (access)
+          reg_check(REG_CARRIER_LEVEL, shadow[REG_CARRIER_LEVEL], {what, ", before the cut read"});
+
+        @(posedge clk_core);
+        #(0.2 * core_period);
+        edge8_time = $realtime + SPI_SETUP_NS + 7.0 * SPI_PERIOD_NS;
+        fork
+          begin
+            wait_until(next_core_edge(edge8_time) + (step + 0.4) * core_period);
+            rst_n             = 1'b0;
+            reset_assert_time = $realtime;
+            spi_abort         = 1'b1;
+          end
+        join_none
+        spi_frame(1'b1, REG_CARRIER_LEVEL, 16'h0000, value, cs_rise_default);
+        spi_abort = 1'b0;
+        check(spi_aborted && spi_cs_n === 1'b0, {what, ": read not in progress at rst_n"});
+        #1;
+        check(spi_miso === 1'b0, {what, ": spi_miso not 0 after rst_n fell"});
+        wait_until(reset_assert_time + RESET_MIN_NS);
+        check(spi_miso === 1'b0, {what, ": spi_miso not 0 at the end of rst_n"});
+        rst_n = 1'b1;
+        shadow_reset();
+
+        if (access == 0) begin
+          reg_check(REG_CARRIER_LEVEL, CARRIER_LEVEL_RESET, what);
+        end else begin
+          reg_write(REG_CARRIER_LEVEL, fresh);
+          reg_check(REG_CARRIER_LEVEL, shadow[REG_CARRIER_LEVEL], what);
+        end
+      end
+      read_positions++;
+    end
+    check_control_registers("after the read sweep");
+
+    // Soft reset, then the next frame starting in each core cycle from the
+    // earliest start that the frame timing allows to past the pulse
+    monitor_restart("", 0);
+    soft_reset_plain();
+    reg_write(REG_CLIP_PEAK, 16'd17000);
+    for (int step = 0; step <= SOFT_FRAME_LAST; step++) begin
+      for (int access = 0; access < 2; access++) begin
+        reg_write(REG_STATUS, 16'h000F);
+        restart_at_edge32("", 0);
+        spi_frame(1'b0, REG_CONTROL, CONTROL_SOFT_RESET, unused, 5.0);
+        predicted  = next_core_edge(spi_edge32) + soft_latency * core_period;
+        start_time = spi_edge32 + 5.0 + SPI_GAP_NS + step * core_period;
+        what       = $sformatf("read starting %0.1f core cycles before the end of a soft reset",
+                               (predicted - start_time) / core_period);
+        if (access)
+          what = $sformatf("write starting %0.1f core cycles before the end of a soft reset",
+                           (predicted - start_time) / core_period);
+        fork
+          wait_t0(predicted, what);
+          begin
+            wait_until(start_time);
+            if (access == 0) begin
+              reg_read(REG_STATUS, value);
+              check(value === STATUS_HOP, $sformatf("%s: STATUS reads 0x%04h, expected 0x%04h", what, value,
+                                                   STATUS_HOP));
+              reg_check(REG_CLIP_PEAK, shadow[REG_CLIP_PEAK], what);
+            end else begin
+              reg_write(REG_CLIP_PEAK, 16'd17000 + 16'(step));
+              reg_check(REG_CLIP_PEAK, shadow[REG_CLIP_PEAK], what);
+            end
+          end
+        join
+        check(same_edge(t0_time, predicted),
+              $sformatf("%s: T0 %0.1f core cycles off the soft reset latency", what,
+                        (t0_time - predicted) / core_period));
+        if (access == 0 && start_time < t0_time)
+          pulse_starts++;
+      end
+      soft_positions++;
+    end
+    check_control_registers("after the soft reset sweep");
+
+    positions_swept = read_positions + soft_positions;
+    $display("SWEEP reset_spi: %0d reset positions, %0d resets: rst_n in %0d core cycles of a read's handshake, soft reset at %0d frame starts (%0d inside the pulse)",
+             positions_swept, 2 * positions_swept, read_positions, soft_positions, pulse_starts);
+  endtask
+
+  // ==========================================================================
+  // reset_i2s
+  // ==========================================================================
+  // Takes before the FIFO is primed return 0, so only the take interval in
+  // which the first frame completes matters. Frame 33 of the workload stream
+  // opens the odd_frames case: completing before take 1, it is popped at take
+  // 2. The workload case pops frame 0, completing after take 1, at take 3.
+  localparam int FRAME_COMPARE_SLOTS = 2 * HOP_SLOTS + 16;
+  localparam int FRAME_STREAM        = FRAME_COMPARE_SLOTS / 32 + 8;
+
+  realtime out_clk_rise_time = 0.0;
+
+  always @(posedge out_clk)
+    out_clk_rise_time = $realtime;
+
+  // rst_n falls in cycle step after the core edge that precedes the
+  // completion of frame 32. The sources run on through the reset.
+  task automatic pin_reset_in_frame(int step, bit together);
+    realtime     frame_edge;
+    realtime     fall;
+    realtime     edge_time;
+    realtime     predicted;
+    int          first_frame;
+    logic [15:0] unused;
+    string       what;
+
+    what = $sformatf("rst_n %0d core cycles after frame 32 completes", step);
+    if (together)
+      what = {what, " in a soft reset pulse"};
+    frame_edge        = next_core_edge($realtime + 5000.0 * core_period);
+    i2s_base          = frame_edge - real'(FRAME_CYCLES + TAKE_CYCLES) * core_period;
+    first_frame_shift = 0.0;
+    i2s_start(2 + FRAME_STREAM, 1'b1, 31);
+    fall = frame_edge + (step + 0.4) * core_period;
+
+    // Soft reset pulse ending 8 cycles after rst_n falls
+    if (together) begin
+      edge_time = frame_edge + (step + 8 - soft_latency - 0.6) * core_period;
+      wait_until(edge_time - SPI_SETUP_NS - 31.0 * SPI_PERIOD_NS);
+      fork
+        begin
+          @(spi_edge32_event);
+          monitor_state = MONITOR_OFF;
+        end
+        spi_frame(1'b0, REG_CONTROL, CONTROL_SOFT_RESET, unused, cs_rise_default);
+      join_none
+    end
+
+    wait_until(fall);
+    if (together)
+      check($realtime - out_clk_rise_time > 4.0 * core_period, {what, ": soft reset not in progress"});
+    monitor_state     = MONITOR_OFF;
+    rst_n             = 1'b0;
+    reset_assert_time = $realtime;
+    monitor_restart("odd_frames", FRAME_COMPARE_SLOTS);
+    wait_until(reset_assert_time + RESET_MIN_NS);
+    rst_n        = 1'b1;
+    core_release = $realtime;
+    predicted    = next_core_edge(core_release) + rst_latency * core_period;
+    wait_t0(predicted, what);
+    check(same_edge(t0_time, predicted), $sformatf("%s: T0 %0.1f core cycles off the rst_n latency", what,
+                                                   (t0_time - predicted) / core_period));
+
+    first_frame = int'($rtoi((frame_edge + TAKE_CYCLES * core_period - t0_time) / core_period + 0.5));
+    if (first_frame <= 0 || first_frame >= TAKE_CYCLES - 20)
+      finish_fail($sformatf("%s: frame 33 completes at T0 + %0d, outside take 1", what, first_frame));
+    $display("[%0.1f ns] %s: frame 33 at T0 + %0d, against odd_frames", $realtime, what, first_frame);
+    wait_compare();
+    i2s_stop(1'b0);
+    positions_swept++;
+  endtask
+
+  // The toggle of one frame is detected in cycle position counted from T0,
+  // the first cycle after the soft reset pulse. A frame detected from T0 on
+  // is the first of the segment, and one detected earlier is lost.
+  task automatic soft_reset_in_frame(int position);
+    bit          accepted;
+    realtime     edge_time;
+    realtime     predicted;
+    realtime     frame_edge;
+    logic [15:0] unused;
+    string       what;
+    string       expected_case;
+
+    accepted      = position >= 0;
+    expected_case = "workload";
+    if (accepted)
+      expected_case = "odd_frames";
+    what          = $sformatf("frame %0d detected in cycle %0d from the end of a soft reset", accepted ? 33 : 32,
+                              position);
+
+    // Soft reset write and the lone frame
+    edge_time         = next_core_edge($realtime + 3000.0 * core_period) + 0.4 * core_period;
+    predicted         = next_core_edge(edge_time) + soft_latency * core_period;
+    frame_edge        = predicted + (position - 2) * core_period;
+    i2s_base          = frame_edge - real'(FRAME_CYCLES) * core_period;
+    first_frame_shift = 0.0;
+    i2s_start(1, 1'b1, accepted ? 33 : 32);
+
+    wait_until(edge_time - SPI_SETUP_NS - 31.0 * SPI_PERIOD_NS);
+    restart_at_edge32(expected_case, FRAME_COMPARE_SLOTS);
+    spi_frame(1'b0, REG_CONTROL, CONTROL_SOFT_RESET, unused, cs_rise_default);
+    wait_t0(predicted, what);
+    check(same_edge(t0_time, predicted), $sformatf("%s: T0 %0.1f core cycles off the soft reset latency", what,
+                                                   (t0_time - predicted) / core_period));
+
+    // Later frames from T0 + 3600 on, the workload's schedule
+    for (int count = 0; count < TAKE_CYCLES && streams_active > 0; count++)
+      @(posedge clk_core);
+    if (streams_active > 0)
+      finish_fail({what, ": lone frame still on the wire"});
+    i2s_base = t0_time;
+    i2s_start(FRAME_STREAM, 1'b1, accepted ? 34 : 0);
+    if (accepted)
+      $display("[%0.1f ns] %s: frame taken, against %s", $realtime, what, expected_case);
+    else
+      $display("[%0.1f ns] %s: frame lost, against %s", $realtime, what, expected_case);
+    wait_compare();
+    i2s_stop(1'b0);
+    positions_swept++;
+  endtask
+
+  task automatic test_reset_i2s();
+    int pin_positions;
+    int both_positions;
+    int soft_positions;
+
+    power_up();
+    load_frames("workload");
+    check_odd_frames_inputs();
+    soft_reset_plain();
+
+    // rst_n alone and in a soft reset pulse
+    for (int step = -1; step <= 4; step++)
+      pin_reset_in_frame(step, 1'b0);
+    pin_positions = positions_swept;
+    for (int step = 0; step <= 2; step++)
+      pin_reset_in_frame(step, 1'b1);
+    both_positions = positions_swept - pin_positions;
+
+    // Pulse start, then pulse end, in each cycle of the hand-over and one
+    // cycle either side. The pulse starts 16 cycles before T0, so position
+    // -16 detects the frame in its first cycle.
+    for (int position = -18; position <= -13; position++)
+      soft_reset_in_frame(position);
+    for (int position = -2; position <= 3; position++)
+      soft_reset_in_frame(position);
+    soft_positions = positions_swept - pin_positions - both_positions;
+
+    check_no_slip("reset_i2s end");
+    $display("SWEEP reset_i2s: %0d reset positions in the AM and DRM frame hand-over: %0d rst_n, %0d rst_n in a soft reset pulse, %0d soft reset",
+             positions_swept, pin_positions, both_positions, soft_positions);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -1371,6 +1657,8 @@ module rochefort_tb;
       "spi":         watchdog_ns = 3.0 * HOP_CYCLES * core_period;
       "resets":      watchdog_ns = 15.0 * HOP_CYCLES * core_period;
       "clip_limits": watchdog_ns = 6.0 * HOP_CYCLES * core_period;
+      "reset_spi":   watchdog_ns = 8.0 * HOP_CYCLES * core_period;
+      "reset_i2s":   watchdog_ns = 60.0 * HOP_CYCLES * core_period;
       default:       finish_fail("unknown test");
     endcase
 
@@ -1395,6 +1683,8 @@ module rochefort_tb;
       "spi":         test_spi();
       "resets":      test_resets();
       "clip_limits": test_clip_limits();
+      "reset_spi":   test_reset_spi();
+      "reset_i2s":   test_reset_i2s();
       default:       ;
     endcase
 
