@@ -683,6 +683,28 @@ soft reset is held off. All flops then form one scan clock domain without lockup
 latches.
 
 
+8.1 Timing exceptions
+---------------------
+
+The functional constraints hold the exceptions below. Each has its reason in
+the constraints and a proof or a testbench assertion that the hardware behaves
+as the exception assumes.
+
+=================================  =====================================  =====================================
+Exception                          Reason                                 Proof or assertion
+=================================  =====================================  =====================================
+Multicycle 2 (setup and hold),     The bus is launched two core cycles    The chip testbench fails any run in
+``core_clk`` to ``out_clk``        before the rising edge of ``out_clk``  which the output word changes in a
+                                   and held one core cycle after it       cycle other than the one after
+                                                                          ``out_clk`` rises (every run, on the
+                                                                          RTL and on both netlists)
+Hold false path to every scan      ``scan_en`` is 0 in this mode, so no   The equivalence proof of the placed
+data pin (SCD)                     flop takes its scan input; the scan    netlist against the RTL, with
+                                   modes time these pins in full          ``scan_en`` and ``test_mode`` at 0,
+                                                                          which has no scan path
+=================================  =====================================  =====================================
+
+
 9. Scan
 =======
 
