@@ -978,6 +978,13 @@ spi                 Frames right after resets, back-to-back frames, early
                     ``spi_cs_n``, read-back
 resets              Each reset alone at its minimum length, all together from a
                     random state
+clip_limits         DRM sweep alone, so the clip floor and peak scaling meet
+                    every leading-zero pair of the squared magnitude
+reset_spi           Pin reset in each core cycle of an SPI read handshake, soft
+                    reset against the start of the next frame, first access
+                    after each
+reset_i2s           Pin reset and soft reset in each core cycle of the AM and
+                    DRM frame hand-over, output against the model after each
 Sign-off check      Timing in all modes, pads, IR drop, DRC and LVS, four-state
                     reset simulation, scan shift, floorplan figures
 ==================  ============================================================
