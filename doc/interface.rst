@@ -478,9 +478,10 @@ Counter read            The value is captured in the core at the read request, a
                         16 bits in one cycle. A counter that changes in the same
                         cycle gives its old value.
 Soft reset and SPI      A frame during a soft reset completes, and the register
-                        file is unaffected. No read can meet the pulse, because
-                        the next frame's read request comes at least 850 ns
-                        after the pulse ends at 10 MHz.
+                        file is unaffected. No read can meet the pulse. The
+                        pulse ends within 175 ns of edge 32 of the ``CONTROL``
+                        write, and at 10 MHz the next frame's read request
+                        comes at least 850 ns after that edge.
 Soft reset twice        A second ``SOFT_RESET`` cannot arrive during a pulse,
                         because a frame lasts at least 3.2 us.
 FIFO                    A frame and a take in one cycle are decided on the count
