@@ -13,8 +13,8 @@ Rochefort-CFR design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second review of the plan later found two more
 cases (R10 and R11), and their fixes changed the block framing and the soft
-reset. Five faults found during design and verification follow them (R12 to
-R16). Each finding is a row of the table below, with its fix and the run or
+reset. Six faults found during design and verification follow them (R12 to
+R17). Each finding is a row of the table below, with its fix and the run or
 check that covers it, named as in the specification, section 12, or by its
 run record.
 
@@ -97,4 +97,13 @@ R16   Synthesis merged the test-mode        medium    The reset selections are c
       with the pin reset, so ``rst_n``                kept through synthesis.               (signoff-3)
       reached 5,000 datapath reset pins
       without a synchronizer.
+R17   No run counted a bank conflict, so a  low       Deliberate faults: a second write     sign-off fault
+      mutant of the conflict counter                  register for ``bank_b0`` (write       check
+      survived, and no fault had been seen            latency 5, spread 1) and two idle
+      to trip the workload's bank and                 cycles after each pass (8,453-cycle
+      iteration figures.                              iterations overrun the hop) fail
+                                                      only those figures. A bank map
+                                                      without bit 10 stops the output
+                                                      compare at its error limit before
+                                                      the conflict figure is read.
 ====  ====================================  ========  ====================================  ================

@@ -149,3 +149,21 @@ reason = "held by the core from the read request until the next one, and loaded 
 scheme = "qualified"
 from   = ["u_core.u_src.u_am_receiver.frame_data", "u_core.u_src.u_drm_receiver.frame_data"]
 reason = "each frame is held for 32 bit periods and written into the FIFO only after the synchronized frame toggle"
+
+# ----------------------------------------------------------------------------
+# Deliberate faults behind the workload's bank and iteration figures
+# ----------------------------------------------------------------------------
+[[fault]]
+name  = "bank_map_bit10"
+patch = "tests/faults/bank_map_bit10.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name  = "write_stage_b0"
+patch = "tests/faults/write_stage_b0.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name  = "pass_gap"
+patch = "tests/faults/pass_gap.patch"
+fails = "bench:run/test=workload"
