@@ -13,8 +13,8 @@ Rochefort-CFR design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second review of the plan later found two more
 cases (R10 and R11), and their fixes changed the block framing and the soft
-reset. Six faults found during design and verification follow them (R12 to
-R17). Each finding is a row of the table below, with its fix and the run or
+reset. Ten faults found during design, verification and layout follow them
+(R12 to R21). Each finding is a row of the table below, with its fix and the run or
 check that covers it, named as in the specification, section 12, or by its
 run record.
 
@@ -106,4 +106,25 @@ R17   No run counted a bank conflict, so a  low       Deliberate faults: a secon
                                                       without bit 10 stops the output
                                                       compare at its error limit before
                                                       the conflict figure is read.
+R18   The project's fill put two shapes of  medium    Each fill pass drops a shape closer   sign-off drc
+      one pass 0.18 to 0.36 um apart where            than the kit's fill spacing to one    (signoff-4), fill
+      two pieces of free area met: 245                already placed, and the fill script   script's own
+      fill spacing markers on Metal1 to               checks every fill layer's spacing     spacing check
+      Metal5 (signoff-2).                             before it writes.
+R19   Supply pads were taken in name        low       Each side takes the supply pads       floorplan check
+      order, so ``u_pad_e_iovdd_0`` and               named for it, and the floorplan
+      ``u_pad_e_iovss_0`` stood on the                check fails a name whose side letter
+      north side and two north pads on                disagrees with its placed side.
+      the east.
+R20   The bank port registers were          low       No placement rule. The latencies are  sign-off slack,
+      planned within 100 um of the pins,              register counts, every stage is a     bank path
+      and the layout does not hold them               timed path, and a 100 um region       figures
+      there (441 to 899 um at seven                   would take hold margin at the macro   (specification,
+      banks).                                         inputs (specification, section        section 10.3)
+                                                      10.3).
+R21   Limit repair on the routed design     low       Limit repair stays out of the routed  sign-off
+      stops the route stage with an                   repair; the limits are repaired       electrical
+      index-out-of-bounds fault of the                before routing and judged by the      (signoff-4)
+      place-and-route tool, whatever the              sign-off electrical check on every
+      core box or pad nets.                           final layout.
 ====  ====================================  ========  ====================================  ================
