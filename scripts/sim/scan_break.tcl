@@ -91,7 +91,9 @@ foreach {flop old new} [list $first $first_net $second_net $second $second_net $
     set start [string first "$flop " $text]
     set stop [string first ";" $text $start]
     set instance [string range $text $start $stop]
-    set changed [string map [list ".SCD($old " ".SCD($new " ".SCD($old)" ".SCD($new)"] $instance]
+    # An escaped name must end in a space before the closing parenthesis
+    set closed [expr {[string index $new 0] eq "\\" ? "$new )" : "$new)"}]
+    set changed [string map [list ".SCD($old " ".SCD($new " ".SCD($old)" ".SCD($closed"] $instance]
     if {$changed eq $instance} {
         puts stderr "scan_break: no scan input found on $flop"
         exit 1
