@@ -1,0 +1,22 @@
+name,figure,value
+rochefort,bench_bank_conflicts,0
+rochefort,bench_bank_read_cycles,5
+rochefort,bench_bank_read_spread,0
+rochefort,bench_bank_write_cycles,4
+rochefort,bench_bank_write_spread,0
+rochefort,bench_iteration_cycles,8427
+rochefort,bench_iterations_per_hop,9
+rochefort,cell_area_um2,1.22218e+06
+rochefort,core_area_um2,4.46574e+06
+rochefort,die_area_um2,8.06106e+06
+rochefort,excepted_endpoints,18270
+rochefort,exceptions,17
+rochefort,hold_slack_ns,0.057817
+rochefort,max_delays_ns,28.6806
+rochefort,multicycles,4
+rochefort,period_ns,8.6806
+rochefort,power_mw,64.1152
+rochefort,setup_slack_ns,0.762642
+rochefort,synth_cells,65895
+rochefort,timed_endpoints,85668
+rochefort,wire_length_um,5.72003e+06
