@@ -12,27 +12,17 @@ Rochefort-CFR integration notes
 
 Rochefort-CFR is one flat chip in IHP SG13G2, with its own pad ring of 64 pads
 for a 64-pin QFP, 16 pads on each side. It runs from one 115.2 MHz core clock
-and holds eight single-port banks and four two-port hop buffers. The figures of
-this note come from the placement run (place-1) and its placed database. In
-that run the die is 2,839.20 um square and the core is 2,113.44 um square (now
-2,113.44 x 2,113.02 um, ending on its last row), with
-its lower-left corner at (362.88, 362.88) um. The chip has not been through
-clock tree synthesis or routing, so every timing figure here is a placement
-estimate with ideal clocks.
+and holds eight single-port banks and four two-port hop buffers.
 
-The chip has two supplies, listed in the table below with the voltages of the
-kit's Liberty corners that the timing uses.
-
-==============  ============  ==========  ==========  ==========================
-Supply          Pads          Nominal     Slow        Fast
-==============  ============  ==========  ==========  ==========================
-VDD, VSS        6 pairs       1.2 V       1.08 V      1.32 V
-IOVDD, IOVSS    5 pairs       3.3 V       3.0 V       3.6 V
-==============  ============  ==========  ==========  ==========================
-
-The core pairs feed a core ring on TopMetal1 and TopMetal2 (the specification,
-section 11). The static IR drop limit is 2.5% on each rail, which is 30 mV on
-VDD at the activity of the sustained workload.
+The chip is routed and signed off. The figures of this note come from run
+signoff-4, the sign-off command's whole run on the layout of commit 3446f49,
+whose verdict was SIGNOFF PASS with every check passing. Timing, clock, power,
+IR drop and electrical figures are those of its report, and the scan shift and
+current density figures those of the project's own checks in the same run.
+Utilization, clock sinks and bank paths come from the project's own layout
+figures, written for the same layout after the run (its routed DEF is
+identical). The hand-off views of section 6 were also made after signoff-4 and
+are checked by their own script, not by that run.
 
 
 2. Pads
@@ -41,21 +31,16 @@ VDD at the activity of the sustained workload.
 2.1 Pin list
 ------------
 
-Pins are numbered anticlockwise as seen from the top, with the die's north
-edge at the top of the package and pin 1 the northernmost pad of the west
-side. Pins 1 to 16 run down the west side, 17 to 32 along the south side from
-west to east, 33 to 48 up the east side and 49 to 64 along the north side from
-east to west. The numbers must be checked against the footprint of the
-previous board, whose side order the ring keeps.
+The complete pin list of the routed layout, with each pin's number, side, pad
+cell, supply domain, pad delay and slack at both corners, is given in the
+Rochefort-CFR pad list and package timing, sections 2 and 3. Its numbering
+must be checked against the footprint of the previous board before the
+package drawing is released (the pad list, section 2.1).
 
 Every pad cell is 80 x 180 um and stands 140 um inside the die edge, with its
-70 um bond pad in the band outside it. The pads are 134 um apart. Each pad's
-instance name carries the letter of its side (``u_pad_n_vdd_0`` on the north),
-and the floorplan check fails a pad placed on another side. The complete pin
-list of the routed layout, with each pin's pad cell, supply domain, pad delay
-and slack at both corners and an estimate of the package's share of the board
-budgets, is given in the Rochefort-CFR pad list and package timing, sections
-2 to 4.
+70 um bond pad in the band outside it. Each pad's instance name carries the
+letter of its side (``u_pad_n_vdd_0`` on the north), and the floorplan check
+fails a pad placed on another side.
 
 
 2.2 Pad cells
@@ -66,9 +51,51 @@ forwarded clock included, so that the pad delays of ``out_clk`` and its data
 track. The input cell has no pull resistor, so ``test_mode``, ``scan_en`` and
 ``scan_in[3:0]`` must be tied low on the board in use, and ``scan_out[3:0]``
 can be left open. Every output is timed into 10 pF. That load lies beyond the
-pad's Liberty capacitance limit (2.1 pF at the slow corner) but within its delay
-tables (up to 15 pF), so the output pad pins are held to their tables as
-board-loaded pad pins in the sign-off configuration.
+pad's Liberty capacitance limit (2.1 pF at the slow corner) but within its
+delay tables (up to 15 pF), so the output pad pins are held to their tables as
+board-loaded pad pins in the sign-off configuration. In signoff-4 the 24
+output pad pins carried their 10 pF within those tables, and their slew is not
+judged. No other pin exceeded its slew, capacitance or fanout limit in any mode
+or corner.
+
+
+2.3 Supplies
+------------
+
+The chip has a core and an I/O supply domain. Their pad pairs on each side and
+the voltages of the kit's Liberty corners that the timing uses are listed
+below.
+
+======  ============  =====  =====  =====  =====  =====  =======  ======  ======
+Domain  Nets          Pairs  North  East   South  West   Typical  Slow    Fast
+======  ============  =====  =====  =====  =====  =====  =======  ======  ======
+Core    VDD, VSS      6      3      0      1      2      1.20 V   1.08 V  1.32 V
+I/O     IOVDD, IOVSS  5      2      1      0      2      3.3 V    3.0 V   3.6 V
+======  ============  =====  =====  =====  =====  =====  =======  ======  ======
+
+The core pairs feed a core ring on TopMetal1 and TopMetal2 (the specification,
+section 11). A signal pin switches in the I/O domain at its lead, and its pad
+cell shifts the level to the core.
+
+The static IR drop of the core grid was analysed in signoff-4 at the activity
+of the sustained workload, with ideal supplies at the six VDD and six VSS pad
+pins. The results are given below against the limit of the specification,
+section 11.
+
+======  =========  =========  ==========================  =======
+Rail    Drop       Drop (mV)  Worst place                 Limit
+======  =========  =========  ==========================  =======
+VDD     0.73%      8.76       ``clkbuf_0__000585_``       2.5%
+VSS     0.70%      8.42       ``clkbuf_19_6_0__000581_``  2.5%
+======  =========  =========  ==========================  =======
+
+IOVDD and IOVSS were not analysed, because they feed no logic cell or macro,
+and the pads' own current is left out of the analysis. The current density
+check on the same layout found the worst segment at 0.32 of its EM limit (VSS,
+Metal1). The power at the typical corner on the workload was 64.1 mW, of which
+14.2 mW was in the macros, 12.7 mW in the clock network and 6.1 mW in the
+pads. Its activity comes from a simulation without cell delays, so glitch
+power is not included.
 
 
 3. Package and board timing
@@ -99,7 +126,8 @@ clock is defined at its output pin, so its own pad delay is part of the output
 bus timing.
 
 The budgets apply at the chip's pins. The constraints hold no package or bond
-wire delay, so the board's budgets must include the package.
+wire delay, so the board's budgets must include the package. The pad list,
+section 4, estimates the package's share and what it leaves of each budget.
 
 
 3.2 Functional mode
@@ -130,21 +158,16 @@ Ports                        Reference     Maximum        Minimum      Reason
 ===========================  ============  =============  ===========  ========================================
 
 The output bus is launched two core cycles before the rising edge of
-``out_clk`` and holds until one core cycle after it. A multicycle of 2 on the
-launch clock moves the setup launch back one core cycle from the default
-pairing and takes the hold launch one cycle after the capturing edge. The
-interface specification, section 7, derives the margins that this leaves for
-the skew between the output pads (2.36 ns of setup and 5.68 ns of hold).
+``out_clk`` and holds until one core cycle after it, which a multicycle of 2
+from ``core_clk`` to ``out_clk`` expresses for setup and hold. The interface
+specification, section 7, derives the margin that this leaves for the skew
+between the output pads. That multicycle and the hold false path to the scan
+data pins are the exceptions that sign-off cannot prove itself, and the
+specification, section 8.1, gives their reasons and proofs.
 
 Within the chip, every crossing from an interface clock to ``core_clk`` and
 from ``core_clk`` to ``spi_clk`` is bounded to one core period without a hold
 check, because each passes a toggle synchronizer with held data.
-
-At placement the output bus reads −3.313 ns. With ideal clocks the forwarded
-clock's own path (divider register, two buffers and the north pad into 10 pF,
-7.26 ns) earns no credit while the data path counts in full (5.35 ns). The
-clock tree run with propagated clocks decides it, and until then the output
-bus timing is open.
 
 
 3.3 Scan modes
@@ -165,6 +188,78 @@ Mode              test_mode   scan_en          Port budgets against ``core_clk``
 ================  ==========  ===============  ========================================
 
 
+3.4 Timing at the final layout
+------------------------------
+
+Sign-off timed every mode at the slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+and fast (1.32 V, −40 C) corners, with its own extraction of the routed layout,
+propagated clocks and the uncertainty and derates of section 3.1 (signoff-4,
+layout of commit 3446f49). Every check passed. Figures marked † rest on the
+kit's fast SRAM Liberty, which is characterized at −55 C, while the sign-off
+fast corner is −40 C.
+
+The least slack at each interface of the functional mode is given below, in
+ns. The typical corner lies between the slow and fast figures on every row.
+
+==============  ============================  ==========  ==========  ==================
+Interface       Check                         Slow        Fast        Worst pin
+==============  ============================  ==========  ==========  ==================
+SPI input       Setup                         +54.660     +57.227     ``spi_mosi``
+                Hold                          not given   not given   see below
+                Recovery of the frame reset   +54.945     +57.320     ``spi_cs_n``
+                Removal of the frame reset    +3.834      +1.956      ``spi_cs_n``
+SPI output      Setup                         +47.759     +51.855     ``spi_miso``
+                Hold                          +5.856      +2.188      ``spi_miso``
+I2S AM input    Setup                         +186.093    +190.949    ``i2s_am_lrclk``
+                Hold                          +2.623      +1.090      ``i2s_am_sdata``
+I2S DRM input   Setup                         +184.209    +190.182    ``i2s_drm_lrclk``
+                Hold                          +4.904      +2.010      ``i2s_drm_lrclk``
+Output bus      Setup against ``out_clk``     +1.115      +1.760      ``out_data[9]``
+                Hold against ``out_clk``      +4.482      +4.899      ``out_data[1]``
+``rst_n``       One core period               +0.763      +5.145      ``rst_n``
+``mute``        One core period               +1.667      +5.451      ``mute``
+Flags           20 ns from the register       +12.556     +17.059     ``flag_overload``
+==============  ============================  ==========  ==========  ==================
+
+The worst pin is that of the slow corner. At the fast corner the least bus
+hold is at ``out_data[0]``. The bus slacks are what the skew between the bus
+registers and the ``out_clk`` register leaves of the margin of the interface
+specification, section 7, and sign-off measured 0.042 ns of skew between the
+16 port registers of ``core_clk`` at the slow corner.
+
+Sign-off reports the slack of every endpoint with the start of its worst path,
+so an input's figure is that of the endpoints whose worst path starts at the
+pin. No endpoint has its worst hold path from ``spi_mosi`` or ``spi_cs_n``, so
+the report gives no hold figure for the SPI inputs. Their paths are covered
+by the mode's hold check, which passed with a least slack of +0.088 ns at the
+fast corner (†). The pad list, section 3.2, gives the hold of every input pin
+from its own timing run of the same layout.
+
+The least slacks of the whole chip were +0.777 ns of setup (``u_fft.radix2``
+to ``u_butterfly.y1s[17]``) and +0.763 ns of recovery (``rst_n``) at the slow
+corner, and +0.088 ns of hold at the fast corner (†), from
+``g_port[6].u_port.input_data[23]`` into ``A_DIN[23]`` of ``bank_b2``.
+
+The least slacks at the tester pins in the scan modes are given below, in ns.
+Both modes give the same figures for the scan inputs and outputs, and
+``scan_en`` is timed in ``scan_capture`` only, because ``scan_shift`` holds it
+at 1.
+
+=================  =======  ========  ========  =================
+Pins               Check    Slow      Fast      Worst pin
+=================  =======  ========  ========  =================
+``scan_in[3:0]``   Setup    +19.547   +21.743   ``scan_in[3]``
+                   Hold     +1.693    +0.595    ``scan_in[2]``
+``scan_out[3:0]``  Setup    +14.102   +19.729   ``scan_out[0]``
+                   Hold     +7.650    +2.993    ``scan_out[3]``
+``scan_en``        Setup    +11.660   +18.755   ``scan_en``
+                   Hold     +1.462    +0.561    ``scan_en``
+=================  =======  ========  ========  =================
+
+The least hold of the scan modes, +0.058 ns at the fast corner, was that of
+``i2s_am_sdata``, which the tester drives as a data input.
+
+
 4. Floorplan
 ============
 
@@ -173,146 +268,48 @@ Mode              test_mode   scan_en          Port budgets against ``core_clk``
 
 The core is square and its side follows from 53% starting utilization of the
 synthesized netlist (the specification, section 10.1). The outline of the
-placement run is given below in die coordinates.
+signed-off layout is given below in die coordinates.
 
-==============================  ==========================================
+==============================  ==============================================
 Item                            Value
-==============================  ==========================================
+==============================  ==============================================
 Die                             2,839.20 x 2,839.20 um
 Core                            2,113.44 x 2,113.02 um from (362.88, 362.88)
-Utilization                     53% at the start, 54.3% after repair
 Keep-out, cells and macros      (362.88, 362.88) to (662.88, 662.88)
+Utilization                     52.78% at the start, 56.28% after layout
+Placed cells                    84,232, of which 21,619 added by the layout
 Macro halo                      20 um on each side
 Gap between banks               40 um
 Hop buffer channel              200 um
 Signal routing                  Metal2 to Metal5
-==============================  ==========================================
+==============================  ==============================================
+
+Utilization is the cell and macro area over the core less the keep-out. The
+starting figure counts every flop at its scan twin's area, and the final one
+leaves out the fill cells and the pad ring. The keep-out at the south-west
+corner holds no cells or macros and is left for the process monitor. In
+signoff-4 no signal net ran above Metal5, and no signal wire was drawn on
+Metal1.
 
 
-4.2 Macros
-----------
+4.2 Macros and bank paths
+-------------------------
 
-The position of each macro is the lower-left corner of its placed outline in
-die coordinates. Banks are 416.64 x 191.34 um and hop buffers 685.49 x 219.77
-um, and each has its signal pins on Metal2 along one long edge. The banks are
-the instances ``u_core.u_fft.bank_*.u_macro`` and the hop buffers
-``u_core.u_frm.hop_*.u_macro``. Their placement is given below.
+The banks and hop buffers are placed as the specification, section 10.2,
+describes. The position, orientation and pin edge of every macro, and the read
+and write pipeline of every bank with its register distances and stage
+slacks, are given in the specification, section 10.3. The project's bank path
+figures for the signoff-4 layout are the same as those tables. They come from
+the project's own timing run and differ slightly from sign-off, whose figures
+hold.
 
-============  ==========  ==========  ===========  ==========  ============
-Macro         x (um)      y (um)      Orientation  Pin edge    Edge y (um)
-============  ==========  ==========  ===========  ==========  ============
-``bank_a0``   458.58      2,284.56    R0           South       2,284.56
-``bank_a1``   915.54      2,284.56    R0           South       2,284.56
-``bank_a2``   1,372.08    2,284.56    R0           South       2,284.56
-``bank_a3``   1,828.62    2,284.56    R0           South       2,284.56
-``bank_b0``   458.58      662.88      MX           North       854.22
-``bank_b1``   915.54      362.88      MX           North       554.22
-``bank_b2``   1,372.08    362.88      MX           North       554.22
-``bank_b3``   1,828.62    362.88      MX           North       554.22
-``hop_in0``   363.08      1,519.39    R0           South       1,519.39
-``hop_in1``   363.08      1,099.61    MX           North       1,319.38
-``hop_out0``  1,790.66    1,519.39    R0           South       1,519.39
-``hop_out1``  1,790.66    1,099.61    MX           North       1,319.38
-============  ==========  ==========  ===========  ==========  ============
-
-``bank_b0`` stands on the keep-out, in the column of ``bank_a0``. The rows are
-placed so that the gap between ``bank_a1`` and ``bank_a2`` (x = 1,332.18 to
-1,372.08 um) lies under the clock pad (centre at x = 1,352 um), which lets the
-clock net and the north pads' signals cross set A there.
-
-
-4.3 Bank read path
-------------------
-
-Every bank has the same read pipeline of five cycles, from the address
-generator's lane register to the butterfly input register. Its stages are
-listed below with their registers in the RTL. Bank port ``g_port[i]`` serves
-``bank_a0`` to ``bank_a3`` for i = 0 to 3 and ``bank_b0`` to ``bank_b3`` for
-i = 4 to 7.
-
-====  ==========================  ===================================  ==============================
-Edge  Stage                       Register                             Intended place
-====  ==========================  ===================================  ==============================
-0     Address generated           ``u_address_generator.lane_point``   Core centre
-1     Address at the bank         ``g_port[i].u_port.input_word``      Within 100 um of the pins
-2     Bank captures the address   Macro                                Macro
-3     Data captured               ``g_port[i].u_port.output_data``     Within 100 um of the pins
-4     Transport                   ``g_port[i].u_port.transport_data``  Half-way to the core centre
-5     Read crossbar, butterfly    ``u_fft.input_data``                 Core centre
-      input
-====  ==========================  ===================================  ==============================
-
-The table below gives, for each bank, the mean distance of its read registers
-from the bank's signal pin edge in the placed database, and the setup slack of
-the capture stage (edge 2 to edge 3). Distances are Manhattan, from each flop
-to the nearest point of the pin edge. All figures are placement estimates with
-ideal clocks. The slacks are from the timing report of the placement run, which
-lists only the five worst registers of the transform engine, so the banks that
-it does not list have more than +0.698 ns.
-
-=========  ============  ===============  ===============  ==================
-Bank       Input (um)    Output (um)      Transport (um)   Capture slack (ns)
-=========  ============  ===============  ===============  ==================
-bank_a0    940           90               500              > +0.698
-bank_a1    1,000         140              490              > +0.698
-bank_a2    970           90               510              > +0.698
-bank_a3    1,140         30               320              > +0.698
-bank_b0    410           70               600              > +0.698
-bank_b1    580           440              1,030            +0.593
-bank_b2    610           490              950              +0.692
-bank_b3    760           400              1,080            +0.544
-=========  ============  ===============  ===============  ==================
-
-The address generator's lane register lies about 170 um south of the core
-centre, and the butterfly input register about 320 um north and 170 um east of
-it. Placement kept only the output registers of ``bank_a0``, ``bank_a2``,
-``bank_a3`` and ``bank_b0`` within 100 um of their pins on average. The flow
-sets no region or bound for the bank port registers, so timing-driven placement
-puts them by slack alone. The address input registers stand near the centre,
-and the transport registers of set B lie north of it. The capture stage still
-has the least slack of the transform engine, as planned. The plan's balanced
-clock branch for each row assumes registers beside their banks, so the clock
-tree run must show whether these positions hold.
-
-
-4.4 Bank write path
--------------------
-
-A write takes four cycles from the write lane register to the edge at which
-the bank captures it. The write lane register takes its data from the
-butterfly's output register, from a clip lane or from the framer's load. The
-stages follow.
-
-====  ==========================  ===================================  ==============================
-Edge  Stage                       Register                             Intended place
-====  ==========================  ===================================  ==============================
-0     Write lane                  ``u_fft.write_lane_data``            Core centre
-1     Write crossbar              ``g_port[i].u_port.crossbar_data``   Core centre
-2     Transport                   ``g_port[i].u_port.carry_data``      Half-way to the bank
-3     Data at the bank            ``g_port[i].u_port.input_data``      Within 100 um of the pins
-4     Bank captures the data      Macro                                Macro
-====  ==========================  ===================================  ==============================
-
-The input register carries the read address and the write address and data,
-because a pass never reads and writes one set. The placed distances of the
-write registers from each bank's pin edge are given below, measured as in
-section 4.3.
-
-=========  ===============  ===============  ===============
-Bank       Crossbar (um)    Transport (um)   Input (um)
-=========  ===============  ===============  ===============
-bank_a0    910              870              830
-bank_a1    910              870              840
-bank_a2    890              830              750
-bank_a3    1,030            970              900
-bank_b0    220              160              100
-bank_b1    720              480              460
-bank_b2    750              590              470
-bank_b3    810              540              440
-=========  ===============  ===============  ===============
-
-The write lane register lies about 240 um west of the core centre. For set A
-the last stage (edge 3 to edge 4) drives the macro's pins across 750 to 900 um.
+In signoff-4 the testbench measured five cycles for every bank read and four
+for every write, with no spread between banks and no bank conflict, on the RTL
+and on the final routed netlist. Sign-off timing found the least setup slack of
+a bank stage at the slow corner in the data capture of ``bank_a0``
+(+0.794 ns, ``A_DOUT[19]`` to ``g_port[0].u_port.output_data[19]``), and the
+least hold slack at the fast corner in the write into ``bank_b2``
+(+0.088 ns †).
 
 
 5. Clock, reset and test
@@ -324,46 +321,70 @@ the last stage (edge 3 to edge 4) drives the macro's pins across 750 to 900 um.
 ``clk_core`` is the only clock of the core and must be locked to the I2S word
 rate, because the core takes one sample in 2,400 cycles. A rate that differs
 makes the input FIFOs slip whole samples. The bit clocks and ``spi_sclk`` are
-asynchronous to it. ``out_clk`` stays low during a datapath reset and first
-rises two core cycles after the release (the interface specification, section
-7).
+asynchronous to it. ``out_clk`` is forwarded at a third of the core clock and
+stays low during a datapath reset. Its first rise after the release is given
+in the interface specification, section 7.
+
+The insertion delays and skew of each clock at the slow and fast corners are
+listed below, in ns. They are the rising arrivals at every clock pin from the
+project's own timing of the signoff-4 layout, with the kit's Liberty and wires
+extracted by the platform's rules. The skew is the spread between the earliest
+and the latest sink. The ``out_clk`` figure is the arrival at the output of
+its pad cell.
+
+============  ===============  ===============  ======  ===============  ======
+Clock         Sinks            Slow insertion   Skew    Fast insertion   Skew
+============  ===============  ===============  ======  ===============  ======
+``core_clk``  8,224 flops      3.470 to 3.746   0.276   1.549 to 1.676   0.127
+``core_clk``  16 macro pins    3.204 to 3.581   0.377   1.433 to 1.606†  0.173†
+``core_clk``  All 8,240        3.204 to 3.746   0.542   1.433 to 1.676†  0.242†
+``out_clk``   Pad output       8.780            none    3.826            none
+``spi_clk``   79 flops         1.233 to 1.246   0.013   0.547 to 0.555   0.008
+``am_bclk``   58 flops         1.141 to 1.149   0.009   0.515 to 0.521   0.005
+``drm_bclk``  74 flops         1.352 to 1.395   0.043   0.646 to 0.667   0.021
+============  ===============  ===============  ======  ===============  ======
+
+In the scan modes ``core_clk`` reaches all 8,435 flops and the 16 macro clock
+pins with the same figures. The sign-off clock check of signoff-4, which
+reads the layout with its own extraction, gave a mean ``core_clk`` arrival of
+3.41 ns at the slow corner, a skew of 0.259 ns, at most 0.143 ns between port
+registers (scan shift) and a clock slew of at most 56.9 ps at the typical
+corner.
 
 
 5.2 Resets
 ----------
 
-The resets and their minimum lengths are listed below (the interface
-specification, section 9).
+The chip has three resets. The pin ``rst_n`` reaches every domain, the soft
+reset from ``CONTROL`` bit 0 reaches the core datapath, and the frame reset
+holds the SPI frame logic while ``spi_cs_n`` is high. Their minimum lengths are
+given in the interface specification, section 9.1. What each reset clears and
+keeps is given in sections 9.2 to 9.4 of that document, the first transfer
+that each port accepts after a reset in section 9.5, and the SPI frame timing
+after a reset in section 5.2. The specification, section 8, describes the
+reset structure.
 
-==============  ==================  ======================  ==============
-Reset           Source              Reaches                 Minimum
-==============  ==================  ======================  ==============
-``rst_n``       Pin, low            All domains             1.0 us
-Soft reset      ``CONTROL`` bit 0   Core datapath           16 core cycles
-Frame reset     ``spi_cs_n`` high   SPI frame logic         100 ns
-==============  ==================  ======================  ==============
-
-``rst_n`` asserts asynchronously everywhere. The core leaves reset two
-``clk_core`` edges after ``rst_n`` rises, each I2S receiver two edges of its
-own bit clock after it, and a stopped bit clock keeps its receiver in reset.
-The first SPI frame must have its first rising edge 50 ns after both ``rst_n``
-has risen and ``spi_cs_n`` has fallen.
+``rst_n`` is asserted asynchronously everywhere. The core and each I2S
+receiver leave reset through a reset synchronizer on their own clock, so a
+receiver whose bit clock is stopped stays in reset. The SPI frame logic is
+released directly. The pin's path to every synchronizer is bounded to one core
+period, and section 3.4 gives its slack.
 
 
 5.3 Test
 --------
 
-All flops are scanned, 8,435 in the placement run, and they are stitched into
-four chains after global placement. The chains are listed below.
+All 8,435 flops are scanned and are stitched after global placement into four
+chains, which are listed below.
 
-=====  ==========================  ===========================  =======
-Chain  Input                       Output                       Flops
-=====  ==========================  ===========================  =======
-0      ``scan_in[0]``, pin 25      ``scan_out[0]``, pin 29      2,108
-1      ``scan_in[1]``, pin 26      ``scan_out[1]``, pin 30      2,109
-2      ``scan_in[2]``, pin 27      ``scan_out[2]``, pin 31      2,109
-3      ``scan_in[3]``, pin 28      ``scan_out[3]``, pin 32      2,109
-=====  ==========================  ===========================  =======
+=====  ===============  ================  =======
+Chain  Input            Output            Flops
+=====  ===============  ================  =======
+0      ``scan_in[0]``   ``scan_out[0]``   2,108
+1      ``scan_in[1]``   ``scan_out[1]``   2,109
+2      ``scan_in[2]``   ``scan_out[2]``   2,109
+3      ``scan_in[3]``   ``scan_out[3]``   2,109
+=====  ===============  ================  =======
 
 The flops are dealt into four bands of equal count from west to east, chain 0
 the westernmost, and each chain runs south to north through its band. No chain
@@ -373,10 +394,22 @@ change with it.
 ``test_mode`` at 1 selects ``clk_core`` at every clock mux, bypasses the reset
 synchronizers and holds the soft reset off, so the chip is one scan clock
 domain without lockup latches. ``scan_en`` at 1 shifts every flop, and the
-clock gates (``sg13g2_slgcp_1``) take it as their test enable. The tester holds
-``rst_n`` high and ``spi_cs_n`` low during test, because ``spi_cs_n`` high
-resets the SPI frame logic. The SRAMs are not scanned, and their BIST ports are
-tied off.
+clock gates (``sg13g2_slgcp_1``) take it as their test enable. The SRAMs are
+not scanned, and their BIST ports are tied off.
+
+During test the tester must hold ``test_mode`` high, ``rst_n`` high and
+``spi_cs_n`` low, because ``spi_cs_n`` high resets the SPI frame logic. It
+clocks ``clk_core`` at 25 MHz and holds ``scan_en`` high while shifting. In
+capture ``scan_en`` switches between the last shift edge and the capture edge
+within the budget of section 3.3. Section 3.4 gives the slacks at the tester
+pins.
+
+In signoff-4 the shift simulation of the routed netlist passed through all
+four chains. Each chain's first bit appeared after exactly its length, and
+none of the 6,335 bits shifted through each chain was wrong or unknown. The
+simulation runs without cell delays, so the 25 MHz shift rate rests on the
+scan-mode timing alone. The project generates no test patterns, so the fault
+coverage of the chains was not measured.
 
 
 6. Hand-off views
