@@ -794,8 +794,10 @@ lists them.
 10.3 Bank read and write paths
 ------------------------------
 
-The figures of this section are those of the routed layout of commit 00e970c,
-timed in the functional mode with the wires extracted by the platform's rules.
+The figures of this section are those of the routed layout that run
+signoff-4 signed off (commit 3446f49), written by the layout figure scripts
+(``make layout-figures``) and timed in the functional mode with the wires
+extracted by the platform's rules.
 Setup counts at the slow corner (1.08 V, 125 C) and hold at the fast corner
 (1.32 V, −40 C). The kit's SRAM views stop at −55 C, so the fast-corner figures
 of the stages that start or end at a macro (R2, R3 and W4) come from the macros
