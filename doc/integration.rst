@@ -14,9 +14,9 @@ Rochefort-CFR is one flat chip in IHP SG13G2, with its own pad ring of 64 pads
 for a 64-pin QFP, 16 pads on each side. It runs from one 115.2 MHz core clock
 and holds eight single-port banks and four two-port hop buffers.
 
-The chip is routed and signed off. The figures of this note come from run
-signoff-4, the sign-off command's whole run on the layout of commit 3446f49,
-whose verdict was SIGNOFF PASS with every check passing. Timing, clock, power,
+The chip is routed. The figures of this note come from run signoff-4, the
+sign-off command's whole run on the layout of commit 3446f49, whose verdict
+was SIGNOFF PASS with every check passing. Timing, clock, power,
 IR drop and electrical figures are those of its report, and the scan shift and
 current density figures those of the project's own checks in the same run.
 Utilization, clock sinks and bank paths come from the project's own layout
@@ -268,7 +268,7 @@ The least hold of the scan modes, +0.058 ns at the fast corner, was that of
 
 The core is square and its side follows from 53% starting utilization of the
 synthesized netlist (the specification, section 10.1). The outline of the
-signed-off layout is given below in die coordinates.
+layout of signoff-4 is given below in die coordinates.
 
 ==============================  ==============================================
 Item                            Value
