@@ -97,15 +97,22 @@ R16   Synthesis merged the test-mode        medium    The reset selections are c
       with the pin reset, so ``rst_n``                kept through synthesis.               (signoff-3)
       reached 5,000 datapath reset pins
       without a synchronizer.
-R17   No run counted a bank conflict, so a  low       Deliberate faults: a second write     sign-off fault
-      mutant of the conflict counter                  register for ``bank_b0`` (write       check
-      survived, and no fault had been seen            latency 5, spread 1) and two idle
-      to trip the workload's bank and                 cycles after each pass (8,453-cycle
-      iteration figures.                              iterations overrun the hop) fail
-                                                      only those figures. A bank map
-                                                      without bit 10 stops the output
-                                                      compare at its error limit before
-                                                      the conflict figure is read.
+R17   No run counted a bank conflict, so a  low       The workload reads the bank and       sign-off fault
+      mutant of the conflict counter                  iteration figures after the first     check, workload
+      survived. A bank fault that corrupts            iteration of hop 1 and stops at once
+      the block also stopped the workload             on a miss, naming the figure.
+      at its error limit in hop 2, before             Deliberate faults fail it there: a
+      the bank figures were read.                     bank map without bit 10 on the
+                                                      conflict count (2,608), a second
+                                                      read register for ``bank_b0`` on the
+                                                      read latency (6) and spread (1), a
+                                                      second write register for
+                                                      ``bank_b0`` on the write latency (5)
+                                                      and spread (1), and two idle cycles
+                                                      after each pass on the hop budget
+                                                      (8,453-cycle iterations). The
+                                                      conflict mutant survives, because a
+                                                      correct design has no conflict.
 R18   The project's fill put two shapes of  medium    Each fill pass drops a shape closer   sign-off drc
       one pass 0.18 to 0.36 um apart where            than the kit's fill spacing to one    (signoff-4), fill
       two pieces of free area met: 245                already placed, and the fill script   script's own

@@ -164,6 +164,11 @@ patch = "tests/faults/write_stage_b0.patch"
 fails = "bench:run/test=workload"
 
 [[fault]]
+name  = "read_stage_b0"
+patch = "tests/faults/read_stage_b0.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
 name  = "pass_gap"
 patch = "tests/faults/pass_gap.patch"
 fails = "bench:run/test=workload"

@@ -844,6 +844,17 @@ module rochefort_tb;
           $sformatf("flag_overload %b with STATUS 0x%04h", flag_overload, status));
   endtask
 
+  // Figure checks that end the run at once, named in its failure reason
+  string figure_failures = "";
+
+  function automatic void check_figure(bit condition, string message);
+    check_count++;
+    if (condition)
+      return;
+    fail(message);
+    figure_failures = (figure_failures == "") ? message : {figure_failures, "; ", message};
+  endfunction
+
   task automatic check_no_slip(string what);
     logic [15:0] status;
     reg_read(REG_STATUS, status);
@@ -855,6 +866,46 @@ module rochefort_tb;
   // ==========================================================================
   // workload
   // ==========================================================================
+  // By the end of the first iteration of hop 1 the probe has measured every
+  // bank and every kind of pass has run. A bank fault must stop the run here,
+  // because its corrupted block reaches the output compare in hop 2 and can
+  // end the run at the error limit before the figures at the end are read.
+  task automatic check_first_iteration();
+    logic [15:0] conflicts;
+    logic [15:0] read_cycles;
+    logic [15:0] read_spread;
+    logic [15:0] write_cycles;
+    logic [15:0] write_spread;
+    logic [15:0] iteration_cycles;
+
+    wait_segment_cycle(HOP_CYCLES + LOAD_CYCLES + ITERATION_CYCLES_LIMIT);
+    reg_read(REG_BANK_CONFLICTS, conflicts);
+    reg_read(REG_BANK_READ_CYCLES, read_cycles);
+    reg_read(REG_BANK_READ_SPREAD, read_spread);
+    reg_read(REG_BANK_WRITE_CYCLES, write_cycles);
+    reg_read(REG_BANK_WRITE_SPREAD, write_spread);
+    reg_read(REG_ITERATION_CYCLES, iteration_cycles);
+    $display("[%0.1f ns] first iteration: conflicts %0d, read %0d spread %0d, write %0d spread %0d, %0d cycles",
+             $realtime, conflicts, read_cycles, read_spread, write_cycles, write_spread, iteration_cycles);
+
+    check_figure(conflicts <= BANK_CONFLICTS_LIMIT,
+                 $sformatf("bank conflicts %0d, expected %0d", conflicts, BANK_CONFLICTS_LIMIT));
+    check_figure(read_cycles > 0 && read_cycles <= BANK_READ_CYCLES_LIMIT,
+                 $sformatf("bank read latency %0d, expected 1 to %0d", read_cycles, BANK_READ_CYCLES_LIMIT));
+    check_figure(read_spread <= BANK_READ_SPREAD_LIMIT,
+                 $sformatf("bank read spread %0d, expected %0d", read_spread, BANK_READ_SPREAD_LIMIT));
+    check_figure(write_cycles > 0 && write_cycles <= BANK_WRITE_CYCLES_LIMIT,
+                 $sformatf("bank write latency %0d, expected 1 to %0d", write_cycles, BANK_WRITE_CYCLES_LIMIT));
+    check_figure(write_spread <= BANK_WRITE_SPREAD_LIMIT,
+                 $sformatf("bank write spread %0d, expected %0d", write_spread, BANK_WRITE_SPREAD_LIMIT));
+    check_figure(iteration_cycles > 0 && iteration_cycles <= ITERATION_CYCLES_LIMIT,
+                 $sformatf("iteration cycles %0d, expected 1 to %0d", iteration_cycles, ITERATION_CYCLES_LIMIT));
+    check_figure(LOAD_CYCLES + nmax * int'(iteration_cycles) <= HOP_CYCLES,
+                 $sformatf("%0d iterations of %0d cycles and the load overrun the hop", nmax, iteration_cycles));
+    if (figure_failures != "")
+      finish_fail({"hop 1, ", figure_failures});
+  endtask
+
   task automatic test_workload();
     logic [15:0] iteration_cycles;
     logic [15:0] iterations_done;
@@ -866,6 +917,7 @@ module rochefort_tb;
 
     start_by_rst_n(2.0 * RESET_MIN_NS, "workload", "workload", -1, 6 * 32 + 2, 1'b0);
     check_reset_values("workload");
+    check_first_iteration();
 
     for (int hop = 1; hop < 6; hop++) begin
       wait_segment_cycle(hop * HOP_CYCLES + 200 * SLOT_CYCLES);
