@@ -14,9 +14,9 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second review of the plan later found two more
 cases (R10 and R11), and their fixes changed the block framing and the soft
 reset. Ten faults found during design, verification and layout follow them
-(R12 to R21). Each finding is a row of the table below, with its fix and the run or
-check that covers it, named as in the specification, section 12, or by its
-run record.
+(R12 to R21). Each finding is a row of the table below, with its fix and the
+run or check that covers it, named as in the specification, section 12, or by
+its run record.
 
 ====  ====================================  ========  ====================================  ================
 ID    Failing case                          Severity  Fix                                   Covered by

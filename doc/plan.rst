@@ -962,7 +962,8 @@ pass groupings of section 2 are verified by the model's exhaustive check over
 all passes, and by the testbench, which counts bank conflicts on each pass of
 the workload. The latencies of section 3, the iteration length and the
 iterations per hop of section 7 are read back by the testbench from the
-registers. The checks and what they cover are listed below.
+registers after the first iteration of hop 1, before any output word depends
+on the banks, and again at the end of the workload. The checks and what they cover are listed below.
 
 ==================  ============================================================
 Check               Covers
