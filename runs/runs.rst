@@ -17,6 +17,8 @@ signoff-1  routed, sealed, kit fill        +0.435       0.0        +0.063      0
 signoff-2  routed, sealed, own fill        see record   0.0        see record  0          see record   84,700   ``signoff-2.rst``
 signoff-3  reset cells, moved checks       +0.583       0.0        +0.048      0          not run      n/a      ``signoff-3.rst``
 signoff-4  whole run, SIGNOFF PASS         +0.763       0.0        +0.058      0          0            84,232   ``signoff-4.rst``
+resets-2   bench, two reset sweep runs     n/a          n/a        n/a         n/a        n/a          n/a      ``resets-2.rst``
+faults-1   bench and four planted faults   n/a          n/a        n/a         n/a        n/a          n/a      ``faults-1.rst``
 =========  ==============================  ===========  =========  ==========  =========  ===========  =======  =================
 
 (1) Only the output bus, timed against the ideal forwarded clock; every
