@@ -1,6 +1,6 @@
-====================================================
+======================================================
 signoff-1: first whole sign-off run on the routed chip
-====================================================
+======================================================
 
 The sign-off command ran every check on the layout of commit b149f2d (clock
 tree, routing, seal ring and the kit's metal fill without Activ and poly),
