@@ -15,7 +15,7 @@ rochefort,hold_slack_ns,0.057817
 rochefort,max_delays_ns,28.6806
 rochefort,multicycles,4
 rochefort,period_ns,8.6806
-rochefort,power_mw,64.1152
+rochefort,power_mw,64.1156
 rochefort,setup_slack_ns,0.762642
 rochefort,synth_cells,65895
 rochefort,timed_endpoints,85668
