@@ -357,8 +357,10 @@ corner.
 
 The chip has three resets. The pin ``rst_n`` reaches every domain, the soft
 reset from ``CONTROL`` bit 0 reaches the core datapath, and the frame reset
-holds the SPI frame logic while ``spi_cs_n`` is high. Their minimum lengths are
-given in the interface specification, section 9.1. What each reset clears and
+holds the SPI frame logic while ``spi_cs_n`` is high. The board must hold
+``rst_n`` low for at least 1.0 us and ``spi_cs_n`` high for at least 100 ns
+between frames, and the soft reset lasts a fixed 16 core cycles (the
+interface specification, section 9.1). What each reset clears and
 keeps is given in sections 9.2 to 9.4 of that document, the first transfer
 that each port accepts after a reset in section 9.5, and the SPI frame timing
 after a reset in section 5.2. The specification, section 8, describes the
