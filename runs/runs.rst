@@ -20,6 +20,7 @@ signoff-4  whole run, SIGNOFF PASS         +0.763       0.0        +0.058      0
 resets-2   bench, two reset sweep runs     n/a          n/a        n/a         n/a        n/a          n/a      ``resets-2.rst``
 faults-1   bench and four planted faults   n/a          n/a        n/a         n/a        n/a          n/a      ``faults-1.rst``
 signoff-5  make signoff, clean checkout    +0.763       0.0        +0.058      0          0            84,232   ``signoff-5.rst``
+release-1  release bars on 85e418c         +0.763       0.0        +0.058      0          0            84,232   ``release-1.rst``
 =========  ==============================  ===========  =========  ==========  =========  ===========  =======  =================
 
 (1) Only the output bus, timed against the ideal forwarded clock; every
