@@ -9,6 +9,8 @@ include tools/flow.mk
 include scripts/reports/reports.mk
 include tools/sim.mk
 include scripts/views/views.mk
+include eco/eco.mk
+include tools/eco.mk
 
 .PHONY: synth floorplan placed cts routed layout layout-reports timing ci signoff check-floorplan check-constraints early images equivalence
 

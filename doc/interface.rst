@@ -246,6 +246,10 @@ Addr    Name                    Access   Reset     Function
 0x17    ``BANK_CONFLICTS``      R        0         Cycles in which two lanes addressed one bank,
                                                    saturating at 65,535
 0x18    ``HOP_COUNT``           R        0         Hops since the datapath reset, low 16 bits
+0x19    ``CLIP_PEAK_POINTS``    R        0         Points brought down to ``CLIP_PEAK`` in the
+                                                   last complete hop (release 1.1)
+0x1A    ``CLIP_FLOOR_POINTS``   R        0         Points raised to ``CLIP_FLOOR`` in the last
+                                                   complete hop (release 1.1)
 ======  ======================  =======  ========  ==============================================
 
 The writable registers store and read back values as follows:
@@ -275,9 +279,56 @@ The read-only counters behave as follows:
   specification, section 3) since the datapath reset.
 * ``HOP_COUNT`` reads n during hop n.
 
+Release 1.0 has no registers at 0x19 and 0x1A, which read 0 there.
+
 ``flag_overload`` follows ``STATUS.OVERLOAD``, and ``flag_irq`` is high while
 any bit of ``STATUS`` and ``IRQ_ENABLE`` is set in both. Both are registered in
 the core clock domain.
+
+
+6.1 Clip activity (release 1.1)
+------------------------------
+
+``CLIP_PEAK_POINTS`` and ``CLIP_FLOOR_POINTS`` show how hard the crest-factor
+reduction works on each hop. They count the decisions of one clip pass, the
+clip pass of the first iteration of a hop, which follows the load pass. The
+clip passes of later iterations are not counted. A point is counted when it
+lies in the clip region (points 512 to 1,567 of the block) and the clip rule of
+the specification, section 4.4, changes it, as follows:
+
+* ``CLIP_PEAK_POINTS`` counts points whose squared magnitude is above the square
+  of the peak limit. Such a point is scaled down to the peak.
+* ``CLIP_FLOOR_POINTS`` counts points whose squared magnitude is below the
+  square of the floor limit and that are not counted as peak points. Such a
+  point is scaled up to the floor, and a point of magnitude 0 is written as
+  (floor, 0) and counted as well.
+
+Each register therefore reads 1,056 at most. The limits are those that the clip
+unit holds for the pass. If ``CLIP_FLOOR`` is set above ``CLIP_PEAK``, a point
+above the peak is counted as a peak point only. Points at exactly the peak or
+the floor are left unchanged and are not counted.
+
+Both registers are loaded at each hop start, in the same cycle as
+``ITERATIONS_DONE``, with the counts of the hop that has just ended. The count
+of the new hop starts from 0 in that cycle. The following cases are defined:
+
+* A hop in which no clip iteration ran loads 0. This is the case when the load
+  pass of the hop took an ``ITERATIONS`` value of 0, and for hop 0 after a
+  datapath reset, in which no block is loaded. The block of hop 1 after a reset
+  takes zeros as its previous raw hop (the specification, section 6), and its
+  zero points in the clip region count as floor points.
+* After a datapath reset (pin reset or soft reset) both registers read 0 until
+  the first hop start that follows a hop with a clip iteration. The running
+  counts are cleared by the reset, so the decisions of a pass that the reset
+  interrupts are lost.
+* A clip decision made in the last cycle of a hop is included in the value
+  loaded at the following hop start. A decision made one cycle later counts
+  towards the new hop. In operation the first iteration's clip pass ends early
+  in the hop, so no decision of it meets a hop start.
+* A read whose request reaches the core in the cycle of the load returns the
+  value from before the load, because the read holding register samples the
+  registers' outputs in that cycle. A request one cycle later returns the new
+  value.
 
 
 7. Output bus
@@ -384,7 +435,8 @@ across the core with margin.
 
 The soft reset clears the hop timer, the sequencer, all datapath units with
 their FIFOs, histories, cross-fade store and delay lines, the output bus and
-``out_clk``, and the read-only counters 0x10, 0x11 and 0x13 to 0x18. The
+``out_clk``, and the read-only counters 0x10, 0x11 and 0x13 to 0x18 (0x13 to
+0x1A in release 1.1). The
 datapath then restarts from the first-block state of the specification, section
 6.
 

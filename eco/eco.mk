@@ -1,0 +1,107 @@
+# ============================================================================
+# eco.mk : ECO 1 patched sources, layout views and sign-off
+# ============================================================================
+
+ECO_BUILD = $(BUILD)/eco1
+ECO_STAMPS = $(ECO_BUILD)/stamps
+
+ECO_RTL = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_SOURCES))
+
+ECO_SYNTH_DIR     = $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/rochefort_chip.v
+ECO_LAYOUT        = $(ECO_BUILD)/layout
+ECO_EDITS         = $(ECO_LAYOUT)/edits.tcl
+ECO_ORFS_RESULTS  = $(ORFS_WORK)/results/ihp-sg13g2/rochefort/eco1
+
+.PHONY: eco-sources eco-synth eco-layout eco-signoff
+
+# ----------------------------------------------------------------------------
+# Patched copies
+# ----------------------------------------------------------------------------
+
+# Each folder is patched in a scratch copy and then synchronized by content,
+# so files that the patch leaves alone keep their dates.
+define eco_copy
+	rm -rf $(ECO_BUILD)/scratch/$(1)
+	mkdir -p $(ECO_BUILD)/scratch $(ECO_BUILD)/$(1)
+	cp -r $(1) $(ECO_BUILD)/scratch/$(1)
+	patch -p1 -s -d $(ECO_BUILD)/scratch --no-backup-if-mismatch < eco/$(1).patch
+	rsync -rc --delete $(ECO_BUILD)/scratch/$(1)/ $(ECO_BUILD)/$(1)/
+	rm -rf $(ECO_BUILD)/scratch/$(1)
+endef
+
+$(ECO_STAMPS)/rtl.hash: stamp-always
+	@mkdir -p $(ECO_STAMPS)
+	$(call write_stamp,$(RTL_SOURCES) eco/rtl.patch,$(RTL_SOURCES))
+
+$(ECO_BUILD)/rtl.done: $(ECO_STAMPS)/rtl.hash
+	$(call eco_copy,rtl)
+	touch $@
+
+$(ECO_RTL): $(ECO_BUILD)/rtl.done
+
+$(ECO_STAMPS)/tb.hash: stamp-always
+	@mkdir -p $(ECO_STAMPS)
+	$(call write_stamp,$(wildcard tb/*.sv) eco/tb.patch,tb)
+
+$(ECO_BUILD)/tb.done: $(ECO_STAMPS)/tb.hash
+	$(call eco_copy,tb)
+	touch $@
+
+$(ECO_STAMPS)/model.hash: stamp-always
+	@mkdir -p $(ECO_STAMPS)
+	$(call write_stamp,$(wildcard model/*.py) eco/model.patch,model)
+
+$(ECO_BUILD)/model.done: $(ECO_STAMPS)/model.hash
+	$(call eco_copy,model)
+	touch $@
+
+eco-sources: $(ECO_BUILD)/rtl.done $(ECO_BUILD)/tb.done $(ECO_BUILD)/model.done
+
+# ----------------------------------------------------------------------------
+# Layout views
+# ----------------------------------------------------------------------------
+
+eco-layout: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.png
+
+$(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/final.done
+	cp $(ECO_ORFS_RESULTS)/6_final.def $@
+
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.def scripts/write_odb.tcl
+	LAYOUT_DEF=$< LAYOUT_ODB=$@ openroad -exit -no_splash -threads $(THREADS) scripts/write_odb.tcl \
+		> $(ECO_LAYOUT)/write_odb.log 2>&1 || (tail -20 $(ECO_LAYOUT)/write_odb.log; exit 1)
+
+# Seal ring and fill as in the release
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.done scripts/fill/fill.py
+	die=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $(ECO_ORFS_RESULTS)/6_final.def); \
+	$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$die -rd height=$$die \
+		-rd input=$(ECO_ORFS_RESULTS)/6_final.gds -rd output=$(ECO_LAYOUT)/sealed.gds > $(ECO_LAYOUT)/sealring.log 2>&1
+	rm -f $(ECO_LAYOUT)/top_filled.gds $(ECO_LAYOUT)/filled.gds
+	$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(ECO_LAYOUT)/top_filled.gds \
+		-rd no_activ -rd no_metal $(ECO_LAYOUT)/sealed.gds > $(ECO_LAYOUT)/filler.log 2>&1
+	@if grep -q "ERROR" $(ECO_LAYOUT)/filler.log || [ ! -s $(ECO_LAYOUT)/top_filled.gds ]; then cat $(ECO_LAYOUT)/filler.log; exit 1; fi
+	$(FILL_PYTHON) scripts/fill/fill.py --input $(ECO_LAYOUT)/top_filled.gds --output $(ECO_LAYOUT)/filled.gds \
+		--threads $(THREADS) --report $(ECO_LAYOUT)/fill_windows.txt > $(ECO_LAYOUT)/fill.log 2>&1 \
+		|| (tail -20 $(ECO_LAYOUT)/fill.log; exit 1)
+	mv $(ECO_LAYOUT)/filled.gds $@
+
+$(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/final.def scripts/final_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOORPLAN_DEF=$(ECO_LAYOUT)/final.def IMAGE=$@ \
+		openroad -exit -no_splash scripts/final_image.tcl > $(ECO_LAYOUT)/final_image.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Frozen table and sign-off
+# ----------------------------------------------------------------------------
+
+ECO_HOLD_LOGS = $(ECO_LAYOUT)/hold_func.log $(ECO_LAYOUT)/hold_scan_shift.log $(ECO_LAYOUT)/hold_scan_capture.log
+
+# Sign-off compares the committed table with this one
+$(ECO_LAYOUT)/frozen.toml: $(ECO_LAYOUT)/eco.done eco/frozen.py
+	python3 eco/frozen.py --report $(ECO_LAYOUT)/eco.txt --hold $(ECO_HOLD_LOGS) --output $@
+
+.PHONY: eco-frozen eco-frozen-update
+
+eco-frozen: $(ECO_LAYOUT)/frozen.toml
+
+eco-frozen-update: $(ECO_LAYOUT)/frozen.toml
+	cp $< signoff/rochefort-eco1.frozen.toml
