@@ -1,0 +1,80 @@
+# ============================================================================
+# eco.mk : ECO 1 synthesis, layout and equivalence tool calls
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL, with the base's script and constraints
+# ----------------------------------------------------------------------------
+
+$(ECO_STAMPS)/synth.hash: $(ECO_BUILD)/rtl.done stamp-always
+	$(call write_stamp,tools/synth.tcl constraints/func.sdc $(ECO_RTL),$(ECO_RTL) $(PDK_ROOT))
+
+$(ECO_SYNTH_NETLIST): $(ECO_STAMPS)/synth.hash
+	mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_TOP=rochefort_chip \
+	SYNTH_SOURCES="$(ECO_RTL)" \
+	SYNTH_SDC=constraints/func.sdc \
+	SYNTH_NETLIST=$@.tmp \
+	SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages \
+	SYNTH_THREADS=$(THREADS) \
+	SYNTH_TECH_LEF=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	$(GATESYN) tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	@if cmp -s $@.tmp $@; then rm $@.tmp; touch $@; else mv $@.tmp $@; fi
+	@grep -E "^(cells|registers|area|worst slack)" $(ECO_SYNTH_DIR)/synth.log
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Layout: the release's routed database, changed by script
+# ----------------------------------------------------------------------------
+
+ECO_START = $(ORFS_RESULTS)/6_final.odb
+
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ECO_LIBERTY = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+$(ECO_EDITS): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/cones.py
+	mkdir -p $(ECO_LAYOUT)
+	python3 eco/cones.py --base $(SYNTH_NETLIST) --eco $(ECO_SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
+		--output $(ECO_LAYOUT)/cones.json --tcl $@.tmp > $(ECO_LAYOUT)/cones.log || (cat $(ECO_LAYOUT)/cones.log; exit 1)
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+	@grep -v "^cones:   " $(ECO_LAYOUT)/cones.log
+
+$(ECO_STAMPS)/layout.hash: $(ECO_EDITS) $(FINAL_DONE) stamp-always
+	$(call write_stamp,$(ECO_START) $(ECO_EDITS) eco/layout.tcl eco/apply.tcl eco/fill_cells.tcl eco/hold.tcl \
+		flow/fastroute.tcl constraints/func.sdc constraints/scan_shift.sdc constraints/scan_capture.sdc,$(THREADS))
+
+ECO_RUN = ECO_EDITS=$(ECO_EDITS) ECO_DIR=$(ECO_LAYOUT) PROJECT_ROOT=$(CURDIR) \
+	$(LAYPNR) -exit -no_init -threads $(THREADS)
+
+# Cells, connections, placement and routing, then hold repair of the new
+# paths in each mode
+$(ECO_LAYOUT)/eco.done: $(ECO_STAMPS)/layout.hash
+	rm -f $(ECO_LAYOUT)/*.odb $(ECO_ORFS_RESULTS)/*
+	ECO_START=$(ECO_START) ECO_REPORT=$(ECO_LAYOUT)/eco.txt ECO_RESULT=$(ECO_LAYOUT)/routed.odb \
+		$(ECO_RUN) eco/layout.tcl > $(ECO_LAYOUT)/layout.log 2>&1 || (tail -30 $(ECO_LAYOUT)/layout.log; exit 1)
+	@grep "^eco: " $(ECO_LAYOUT)/layout.log | grep -v "^eco: split\|^eco: clock leaf"
+	input=$(ECO_LAYOUT)/routed.odb; \
+	for mode in func scan_shift scan_capture; do \
+		ECO_INPUT=$$input ECO_SDC=constraints/$$mode.sdc ECO_RESULT=$(ECO_LAYOUT)/hold_$$mode.odb \
+			$(ECO_RUN) eco/hold.tcl > $(ECO_LAYOUT)/hold_$$mode.log 2>&1 || (tail -30 $(ECO_LAYOUT)/hold_$$mode.log; exit 1); \
+		grep "^hold: [0-9]" $(ECO_LAYOUT)/hold_$$mode.log; \
+		input=$(ECO_LAYOUT)/hold_$$mode.odb; \
+	done
+	mkdir -p $(ECO_ORFS_RESULTS)
+	cp $(ECO_LAYOUT)/hold_scan_capture.odb $(ECO_ORFS_RESULTS)/6_1_fill.odb
+	cp $(ORFS_RESULTS)/6_1_fill.sdc $(ECO_ORFS_RESULTS)/6_1_fill.sdc
+	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_ORFS_RESULTS)/5_route.sdc
+	touch $@
+
+# The flow's final stage extracts, reports and streams the ECO database as
+# it does the release's
+ECO_ORFS = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco1,$(subst $(CURDIR)/$(SYNTH_NETLIST),$(CURDIR)/$(ECO_SYNTH_NETLIST),$(ORFS)))
+
+$(ECO_LAYOUT)/final.done: $(ECO_LAYOUT)/eco.done
+	rm -f $(ECO_ORFS_RESULTS)/6_final.* $(ECO_ORFS_RESULTS)/6_1_merged.gds
+	$(ECO_ORFS) do-6_report do-gds > $(ECO_LAYOUT)/final.log 2>&1 || (tail -30 $(ECO_LAYOUT)/final.log; exit 1)
+	touch $@
