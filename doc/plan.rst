@@ -997,3 +997,90 @@ cycles after the hop timer starts, so takes 0 to 2 find the FIFOs unprimed. The
 last soft reset of the soft_reset run is issued after 33 frames with the inputs
 running, and there frame 33 completes after 1,200 cycles as the first frame of
 the new run.
+
+
+13. ECO 1: clip activity registers (release 1.1)
+================================================
+
+Release 1.1 adds the read-only registers ``CLIP_PEAK_POINTS`` and
+``CLIP_FLOOR_POINTS`` of the interface specification, section 6.1. The change
+is made as a functional ECO on the routed release 1.0 database. The released
+RTL, constraints, flow scripts and sign-off configuration stay as they are, so
+that the release database is rebuilt unchanged, and the RTL change is a patch
+that is applied to a copy. Release 1.0 has no spare cells, so the change can't
+be made in the metal layers alone.
+
+13.1 Logic
+----------
+
+The change touches three places. The registers are listed in the table below.
+
+================  ====================================  =====  ======================  ===================
+Module            Registers                             Flops  Clock                   Loaded
+================  ====================================  =====  ======================  ===================
+``clip_lane``     ``first_1``, ``first_2``              2      Lane pipeline gate      Each pipeline cycle
+``clip_lane``     ``peak_hit``, ``floor_hit``           2      Lane pipeline gate      Each pipeline cycle
+``ctl_counters``  ``peak_running``, ``floor_running``   22     Core clock, ungated     Each cycle
+``ctl_counters``  ``peak_points``, ``floor_points``     22     Event counter gate      Hop start
+================  ====================================  =====  ======================  ===================
+
+The lane carries the first-iteration flag of each point down to the limit
+compare and registers one flag for a point brought down to the peak and one
+for a point raised to the floor, with the priority of the clip rule of section
+4.4. The running counts add the flags of all lanes in every cycle and restart
+at the hop start, where the two registers load them beside ``ITERATIONS_DONE``.
+The running counts are not gated, because they count in cycles that neither
+the timer gate nor the event gate of the counters enables, and a new gate
+would need a branch of the routed clock tree of its own. The read mux gains
+the two addresses, which changes the next state of ``read_hold[10:0]``. No
+other register's next state changes.
+
+13.2 Cones
+----------
+
+The patched RTL is synthesized with the release's script and constraints. The
+two synthesized netlists are compared by random simulation of every net, with
+each register, macro and pad output driven by the same random words in both.
+A register input whose function differs, and every input of a new register,
+is rewired. Its new cone reuses each net that has the same function in the
+release netlist, found in the routed database by the name of its driving cell
+and pin, and copies only the gates that have none. Released gates left
+without a load are removed. A net that takes either value in fewer than 64
+of the 16,384 patterns is never matched, because two rare functions, such as
+two carries of a counter, can agree on every pattern and still differ. Such a
+function is copied rather than reused. Equivalence
+of the final netlist with the patched synthesis proves the result.
+
+13.3 Placement, clock and scan
+------------------------------
+
+The new cells are placed by the legalizer with every released cell held in
+place. A new register starts at the centre of the released registers of its
+module and a gate at the mean of the cells that it connects to. Fill cells
+are taken out for the legalizer and put back wherever no new cell lies.
+
+A new input joins the nearest net of the released buffer tree of its source
+that has fewer than 8 loads, and where a full net is far nearer, the nearest
+load and the new pin move to a new buffer. A clock pin joins a leaf of its
+tree with room within 150 um. Otherwise a new leaf cell, of the master of the
+nearest leaf's driver, hangs on the nearest branch net of the right polarity
+with room. The running counts take leaves of the core clock tree, the loaded
+registers leaves below the event gate and the lane flags leaves below the
+lane's pipeline gate.
+
+The four chains stay equal in length within one flop (section 9). The new
+flops, in nearest-neighbour order, are shared out so that the shortest chains
+take the most, and each share joins its chain behind the chain's released flop
+nearest to the share, handing the chain on to that flop's old successor. Their
+scan enable joins the ``scan_en`` tree in the same way as a data input.
+
+13.4 Routing and repair
+-----------------------
+
+The nets whose pins changed lose their wires and are routed incrementally with
+the release's layers and capacity, after which the antenna check and repair
+run until clean and fill cells close the gaps. Hold is then checked at the
+fast corner in each mode, one mode at a time, and a path that starts or ends
+at a new cell and has less than the release's margin of 0.05 ns gets delay
+cells before its endpoint. Released paths are not repaired. The seal ring and
+the fill of the GDS are made as for the release.

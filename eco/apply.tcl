@@ -574,9 +574,11 @@ foreach entry $eco_sinks {
 # Scan
 # ----------------------------------------------------------------------------
 
-# The new flops of each module join the chain at the released flop nearest
-# to them: A.Q -> new flops -> B.SCD, where B followed A before. Their scan
-# enable joins the scan_en tree.
+# The chains stay equal in length within one flop: the new flops are shared
+# out so that the shortest chains take the most. Each share, in
+# nearest-neighbour order, joins its chain behind the chain's released flop
+# nearest to the share: A.Q -> new flops -> B.SCD, where B followed A before.
+# Their scan enable joins the scan_en tree.
 proc pad_output {port pin} {
     global block
     set net [[$block findBTerm $port] getNet]
@@ -602,23 +604,86 @@ proc next_in_chain {flop} {
     return "NULL"
 }
 
-set groups [dict create]
-foreach entry $eco_registers {
-    dict lappend groups [module_of [lindex $entry 0]] [lindex $entry 0]
-}
-
-set released_flops {}
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [lsearch -exact $new_insts $inst] < 0} {
-        lappend released_flops $inst
+# Released chains, traced from their scan_in pads
+set chains {}
+for {set chain 0} {$chain < 4} {incr chain} {
+    set flops {}
+    set net [pad_output "scan_in\[$chain\]" p2c]
+    while {1} {
+        set found ""
+        foreach tree_net [tree_nets $net] {
+            foreach iterm [loads $tree_net] {
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    set found [$iterm getInst]
+                }
+            }
+        }
+        if {$found eq ""} break
+        lappend flops $found
+        set net [[$found findITerm Q] getNet]
     }
+    lappend chains $flops
+    note "scan: released chain $chain holds [llength $flops] flops"
 }
 
-dict for {module names} $groups {
-    set point [dict get $positions [lindex $names 0]]
+# Nearest-neighbour order of all new flops, from the first module's centre
+set left {}
+foreach entry $eco_registers {
+    lappend left [lindex $entry 0]
+}
+set here [dict get $positions [lindex $left 0]]
+set order {}
+while {[llength $left] > 0} {
+    set best 0
+    set best_distance 1e12
+    for {set index 0} {$index < [llength $left]} {incr index} {
+        set d [distance [dict get $positions [lindex $left $index]] $here]
+        if {$d < $best_distance} {
+            set best $index
+            set best_distance $d
+        }
+    }
+    set name [lindex $left $best]
+    lappend order $name
+    set here [dict get $positions $name]
+    set left [lreplace $left $best $best]
+}
+
+# Shares that level the chains
+set lengths {}
+foreach flops $chains {
+    lappend lengths [llength $flops]
+}
+set shares {0 0 0 0}
+for {set index 0} {$index < [llength $order]} {incr index} {
+    set shortest 0
+    for {set chain 1} {$chain < 4} {incr chain} {
+        if {[lindex $lengths $chain] < [lindex $lengths $shortest]} {
+            set shortest $chain
+        }
+    }
+    lset lengths $shortest [expr {[lindex $lengths $shortest] + 1}]
+    lset shares $shortest [expr {[lindex $shares $shortest] + 1}]
+}
+
+set start 0
+for {set chain 0} {$chain < 4} {incr chain} {
+    set count [lindex $shares $chain]
+    if {$count == 0} continue
+    set share [lrange $order $start [expr {$start + $count - 1}]]
+    incr start $count
+
+    set sum_x 0
+    set sum_y 0
+    foreach name $share {
+        lassign [dict get $positions $name] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set point [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     set anchor ""
     set anchor_distance 1e12
-    foreach flop $released_flops {
+    foreach flop [lindex $chains $chain] {
         set d [distance [center $flop] $point]
         if {$d < $anchor_distance && [next_in_chain $flop] ne "NULL"} {
             set anchor $flop
@@ -630,34 +695,14 @@ dict for {module names} $groups {
     $follower disconnect
     touch $source
 
-    # Nearest neighbour order from the anchor
-    set left $names
-    set here [center $anchor]
-    set order {}
-    while {[llength $left] > 0} {
-        set best 0
-        set best_distance 1e12
-        for {set index 0} {$index < [llength $left]} {incr index} {
-            set d [distance [dict get $positions [lindex $left $index]] $here]
-            if {$d < $best_distance} {
-                set best $index
-                set best_distance $d
-            }
-        }
-        set name [lindex $left $best]
-        lappend order $name
-        set here [dict get $positions $name]
-        set left [lreplace $left $best $best]
-    }
-
-    foreach name $order {
+    foreach name $share {
         set flop [$block findInst $name]
         [$flop findITerm SCD] connect $source
         join_tree [$flop findITerm SCE] $scan_enable [dict get $positions $name] 0
         set source [[$flop findITerm Q] getNet]
     }
     $follower connect $source
-    note "scan: [llength $order] flops of $module after [$anchor getName], before [[$follower getInst] getName]"
+    note "scan: chain $chain takes $count new flops after [$anchor getName] ([expr {$anchor_distance / 1000}] um away)"
 }
 
 # ----------------------------------------------------------------------------

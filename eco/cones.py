@@ -15,6 +15,8 @@ has with the same signature, and copies only the gates that are new.
 import argparse
 import hashlib
 import json
+import os
+import subprocess
 import re
 import sys
 
@@ -198,13 +200,85 @@ def key(values):
     return hashlib.sha1(values.tobytes()).hexdigest()
 
 
-def constant(values):
-    return not values.any() or not (~values).any()
+def rare(values, least=64):
+    ones = int(numpy.unpackbits(values.view(numpy.uint8)).sum())
+    return ones < least or values.size * 64 - ones < least
 
 
 # ----------------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Proof of the reused nets
+# ----------------------------------------------------------------------------
+
+# Synthesis may simplify a net under conditions that its loads never see, so
+# a released net can agree with a patched one on every random pattern and
+# still differ. Each match is therefore proved by the open synthesis tool's
+# SAT-based equivalence, and a match that fails is copied instead.
+def verilog_expression(function, inputs):
+    expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    return re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: inputs[match.group(1)], expression)
+
+
+def cone_module(name, design, nets, ports, prefix):
+    wires = {}
+    lines = []
+
+    def wire(net):
+        if net in wires:
+            return wires[net]
+        if net not in design.driver:
+            label = "port:" + net if net in design.ports else "open:" + net
+            return ports.setdefault(label, "p%d" % len(ports))
+        driver, pin = design.driver[net]
+        cell = design.instances[driver][0]
+        function = design.library[cell]["functions"].get(pin)
+        if design.is_boundary(driver) or function is None:
+            return ports.setdefault("cell:%s/%s" % (driver, pin), "p%d" % len(ports))
+        wires[net] = "%s%d" % (prefix, len(wires))
+        inputs = {pin_name: wire(value) for pin_name, value in design.inputs(driver).items()}
+        lines.append("  assign %s = %s;" % (wires[net], verilog_expression(function, inputs) if function not in ("0", "1") else "1'b" + function))
+        return wires[net]
+
+    outputs = ["  assign o%d = %s;" % (index, wire(net)) for index, net in enumerate(nets)]
+    declarations = ["  wire %s;" % value for value in wires.values()]
+    return name, declarations + lines + outputs
+
+
+def prove(eco, base, pairs, folder):
+    sys.setrecursionlimit(100000)
+    ports = {}
+    gold = cone_module("gold", eco, [eco_net for eco_net, base_net in pairs], ports, "patched_")
+    gate = cone_module("gate", base, [base_net for eco_net, base_net in pairs], ports, "released_")
+    header = ", ".join(sorted(ports.values()) + ["o%d" % index for index in range(len(pairs))])
+    text = ""
+    for name, lines in (gold, gate):
+        text += "module %s(%s);\n" % (name, header)
+        text += "".join("  input %s;\n" % value for value in sorted(ports.values()))
+        text += "".join("  output o%d;\n" % index for index in range(len(pairs)))
+        text += "\n".join(lines) + "\nendmodule\n"
+    path = os.path.join(folder, "reuse.v")
+    with open(path, "w") as handle:
+        handle.write(text)
+    log = subprocess.run(["yosys", "-p", "read_verilog %s; equiv_make gold gate equiv; hierarchy -top equiv; "
+                          "equiv_simple -undef; equiv_status" % path], capture_output=True, text=True)
+    if log.returncode != 0:
+        sys.exit("cones: the reuse proof did not run:\n" + log.stderr[-2000:])
+    output = log.stdout + log.stderr
+    failed = set(int(index) for index in re.findall(r"Unproven \$equiv [^\n]*\\o(\d+)_gold", output))
+    if re.search(r"Found a total of 0 unproven", output) or re.search(r"Equivalence successfully proven", output):
+        total = 0
+    else:
+        total = re.search(r"Found a total of (\d+) unproven", output)
+        if not total:
+            sys.exit("cones: the reuse proof printed no status:\n" + output[-2000:])
+        total = int(total.group(1))
+    if total != len(failed):
+        sys.exit("cones: %d unproven matches, %d of them read from the log" % (total, len(failed)))
+    return failed
+
 
 def tcl_word(text):
     if re.search(r"[{}\\]", text):
@@ -245,7 +319,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--tcl", required=True)
-    parser.add_argument("--words", type=int, default=128)
+    parser.add_argument("--words", type=int, default=256)
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.liberty)
@@ -253,11 +327,12 @@ def main():
     eco = Design(arguments.eco, library, arguments.words)
 
     # Released nets by function, driven by a gate or a boundary cell. A net
-    # that looked constant in every pattern is never matched.
+    # that took either value in fewer than 64 patterns is never matched,
+    # because two rare functions can agree on every pattern and still differ.
     base_by_function = {}
     for net in sorted(base.driver):
         values = base.value(net)
-        if not constant(values):
+        if not rare(values):
             base_by_function.setdefault(key(values), net)
 
     # Sink pins whose cone changed, and registers that are new
@@ -280,30 +355,48 @@ def main():
 
     # Gates to copy: the cone of every changed pin and of every new register's
     # inputs, down to nets that the released netlist already has
-    gates = {}
-    reused = {}
-    stack = [net for name, pin in changed for net in [eco.instances[name][1][pin]]]
-    stack += [net for name in new_registers for net in eco.inputs(name).values()]
-    seen = set()
-    while stack:
-        net = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        function = key(eco.value(net))
-        if function in base_by_function:
-            reused[net] = base.driver[base_by_function[function]]
-            continue
-        if net not in eco.driver:
-            sys.exit("cones: net %s has no driver and no match" % net)
-        name, pin = eco.driver[net]
-        if eco.is_boundary(name):
-            if name not in new_registers:
-                sys.exit("cones: boundary %s/%s has no match in the released netlist" % (name, pin))
-            continue
-        cell, pins = eco.instances[name]
-        gates[name] = {"cell": cell, "pins": pins}
-        stack.extend(eco.inputs(name).values())
+    # Copy and reuse until every reused gate net is proved equal
+    refused = set()
+    proof_round = 0
+    while True:
+        gates = {}
+        reused = {}
+        matched = {}
+        stack = [net for name, pin in changed for net in [eco.instances[name][1][pin]]]
+        stack += [net for name in new_registers for net in eco.inputs(name).values()]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in eco.driver and eco.is_boundary(eco.driver[net][0]) \
+                    and eco.driver[net][0] in base.instances:
+                reused[net] = eco.driver[net]
+                continue
+            function = key(eco.value(net))
+            if function in base_by_function and net not in refused:
+                reused[net] = base.driver[base_by_function[function]]
+                matched[net] = base_by_function[function]
+                continue
+            if net not in eco.driver:
+                sys.exit("cones: net %s has no driver and no match" % net)
+            name, pin = eco.driver[net]
+            if eco.is_boundary(name):
+                if name not in new_registers:
+                    sys.exit("cones: boundary %s/%s has no match in the released netlist" % (name, pin))
+                continue
+            cell, pins = eco.instances[name]
+            gates[name] = {"cell": cell, "pins": pins}
+            stack.extend(eco.inputs(name).values())
+
+        pairs = [(net, matched[net]) for net in sorted(matched)]
+        proof_round += 1
+        failed = prove(eco, base, pairs, os.path.dirname(os.path.abspath(arguments.output)))
+        print("cones: proof round %d, %d gate nets reused, %d not proved" % (proof_round, len(pairs), len(failed)))
+        if not failed:
+            break
+        refused.update(pairs[index][0] for index in failed)
 
     registers = {name: {"cell": eco.instances[name][0], "pins": eco.instances[name][1]} for name in new_registers}
     sinks = [{"instance": name, "pin": pin, "net": eco.instances[name][1][pin]} for name, pin in changed]
