@@ -1,9 +1,16 @@
 # ============================================================================
-# check_floorplan.tcl : placed design against the floorplan and scan plan
+# check_floorplan.tcl : a placed or routed layout against the floorplan
 # ============================================================================
 #
 # Run as: FLOORPLAN_DEF=placed.def openroad -exit scripts/check_floorplan.tcl
-# Exits 1 on any finding.
+# FLOORPLAN_STAGE=routed takes a final DEF. Exits 1 on any finding.
+
+set stage placed
+if {[info exists ::env(FLOORPLAN_STAGE)]} { set stage $::env(FLOORPLAN_STAGE) }
+if {$stage ni {placed routed}} {
+    puts "FLOORPLAN_STAGE is $stage, not placed or routed"
+    exit 1
+}
 
 source [file join [file dirname [info script]] read_layout.tcl]
 
@@ -43,7 +50,9 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $macro_area) / ($core_area - $keepout * $keepout)}]
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f x %.0f um)" \
     [expr {100 * $utilization}] $cell_area $macro_area [um [$core dx]] [um [$core dy]]]
-if {abs($utilization - 0.53) > 0.02} {
+# The 53% target holds for the design as first placed. A routed layout
+# also carries the clock tree and repair cells, so its figure is only shown.
+if {$stage eq "placed" && abs($utilization - 0.53) > 0.02} {
     fail [format "utilization %.1f%% is not 53%% within 2 points" [expr {100 * $utilization}]]
 }
 if {abs([$core dx] - [$core dy]) > 4 * $dbu} {
@@ -318,14 +327,20 @@ foreach inst [$block getInsts] {
 }
 # Repair may put buffers and inverter pairs on scan_en and between the
 # links of a chain, so nets are followed through them. Each reached pin
-# comes with the number of inverters passed.
+# comes with the number of inverters passed. Hold repair after the clock
+# tree adds delay cells there too, which only a routed layout has.
+if {$stage eq "routed"} {
+    set passing {^sg13g2_(buf|dlygate4sd\d|inv)_\d+$}
+} else {
+    set passing {^sg13g2_(buf|inv)_\d+$}
+}
 proc reached_pins {net {inversions 0}} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set master [[$iterm getInst] getMaster]
-        if {[regexp {^sg13g2_(buf|inv)_\d+$} [$master getName] -> kind]} {
-            set output [[$iterm getInst] findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+        if {[regexp $::passing [$master getName] -> kind]} {
+            set output [[$iterm getInst] findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
             if {[$output getNet] ne "NULL"} {
                 set step [expr {$kind eq "inv" ? 1 : 0}]
                 lappend found {*}[reached_pins [$output getNet] [expr {$inversions + $step}]]
@@ -391,8 +406,9 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
 # Verdict
 # ----------------------------------------------------------------------------
 
+set verdict [expr {$stage eq "routed" ? "floorplan check (routed)" : "floorplan check"}]
 if {$failures} {
-    puts "floorplan check: $failures findings"
+    puts "$verdict: $failures findings"
     exit 1
 }
-puts "floorplan check: pass"
+puts "$verdict: pass"
