@@ -13,10 +13,10 @@ Rochefort-CFR design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second review of the plan later found two more
 cases (R10 and R11), and their fixes changed the block framing and the soft
-reset. Ten faults found during design, verification and layout follow them
-(R12 to R21). Each finding is a row of the table below, with its fix and the
-run or check that covers it, named as in the specification, section 12, or by
-its run record.
+reset. Ten faults found during design, verification and layout follow them (R12
+to R21). Rows R22 to R26 cover ECO 1 of release 1.1. Each finding is a row of
+the table below, with its fix and the run or check that covers it, named as in
+the specification, section 12, or by its run record.
 
 ====  ====================================  ========  ====================================  ================
 ID    Failing case                          Severity  Fix                                   Covered by
@@ -134,4 +134,52 @@ R21   Limit repair on the routed design     low       Limit repair stays out of 
       index-out-of-bounds fault of the                before routing and judged by the      (signoff-4)
       place-and-route tool, whatever the              sign-off electrical check on every
       core box or pad nets.                           final layout.
+R22   In the ECO netlist the running        high      Fixed. A register output is taken     sign-off equiv
+      counts clear at slot 767, phase 74,             from its own register, and every      (eco-1 run
+      where the event gate is closed, and             other reused net is first proved      record)
+      not in the last cycle of the hop, so            equal to the patched net by a SAT
+      both registers stay 0. Points of                check, else its gates are copied
+      magnitude 0 are never floor points,             (92 of 92 proved).
+      and a ``HOP_COUNT`` read in the last
+      cycle of hop 5 returns 7. The random
+      patterns never hold ``hop_end`` or a
+      zero magnitude, so the cone matching
+      took released next-state nets for
+      ``slot[9:8]``, ``hop_count``,
+      ``iterations_done`` and ``taper_2``.
+R23   The new clock leaves load the event   low       None. Sign-off times the released     sign-off slack
+      gate's tree (its first inverter                 paths at +0.071 ns or more, and the   (eco-1 run
+      drives 0.051 pF, was 0.011 pF, and              0.05 ns margin is a repair target,    record)
+      one leaf hangs a level above the                not a limit. Released paths are not
+      others), so every released register             repaired, so that no released cell
+      behind the gate is clocked 86 ps                moves.
+      later at the fast corner. The
+      released scan link into
+      ``hop_count[4]`` falls from +0.128
+      to +0.042 ns in the hold repair's
+      own timing (sign-off: +0.147 to
+      +0.071 ns).
+R24   The 48 new flops join two chains,     low       Fixed. The new flops are shared out   floorplan check,
+      which then hold 2,112, 2,153, 2,109             so that the shortest chains take the  routed (chains
+      and 2,109 flops (2,108 to 2,109 in              most, each share behind its chain's   2,121, 2,121,
+      release 1.0), while the                         nearest flop.                         2,121, 2,120)
+      specification, section 9, asks for
+      four chains of equal length within
+      one flop.
+R25   With ``CLIP_PEAK`` at 1,000 and       low       Fixed in the interface                none: no run
+      ``CLIP_FLOOR`` at 2,000 the point               specification, section 6.1, which     sets the floor
+      (1,000, 0) lies exactly at the peak,            now states the strict compares, the   above the peak
+      yet it is raised to the floor and               peak compare first, and both cases.
+      counted as a floor point, against
+      the interface specification, section
+      6.1. With ``CLIP_FLOOR`` at 0 the
+      zero points of hop 1 are not
+      counted.
+R26   The hop boundary of the counts is     low       Fixed in the interface                none: no flag
+      given for the cycle of a decision,              specification, section 6.1, which     meets a hop
+      but the lane compares in one cycle              places the boundary on the flag, one  start in
+      and the counters add its registered             cycle after the compare.              operation
+      flag in the next. A point compared
+      in the last cycle of a hop counts
+      towards the next hop.
 ====  ====================================  ========  ====================================  ================

@@ -287,7 +287,7 @@ the core clock domain.
 
 
 6.1 Clip activity (release 1.1)
-------------------------------
+-------------------------------
 
 ``CLIP_PEAK_POINTS`` and ``CLIP_FLOOR_POINTS`` show how hard the crest-factor
 reduction works on each hop. They count the decisions of one clip pass, the
@@ -304,9 +304,11 @@ the specification, section 4.4, changes it, as follows:
   (floor, 0) and counted as well.
 
 Each register therefore reads 1,056 at most. The limits are those that the clip
-unit holds for the pass. If ``CLIP_FLOOR`` is set above ``CLIP_PEAK``, a point
-above the peak is counted as a peak point only. Points at exactly the peak or
-the floor are left unchanged and are not counted.
+unit holds for the pass. Both compares are strict, and the peak compare comes
+first. A point exactly at the peak is therefore not a peak point, but it is a
+floor point if ``CLIP_FLOOR`` is set above ``CLIP_PEAK``, and a point above
+the peak is then a peak point only. With ``CLIP_FLOOR`` at 0 no point is a
+floor point, zero points included.
 
 Both registers are loaded at each hop start, in the same cycle as
 ``ITERATIONS_DONE``, with the counts of the hop that has just ended. The count
@@ -321,10 +323,13 @@ of the new hop starts from 0 in that cycle. The following cases are defined:
   the first hop start that follows a hop with a clip iteration. The running
   counts are cleared by the reset, so the decisions of a pass that the reset
   interrupts are lost.
-* A clip decision made in the last cycle of a hop is included in the value
-  loaded at the following hop start. A decision made one cycle later counts
-  towards the new hop. In operation the first iteration's clip pass ends early
-  in the hop, so no decision of it meets a hop start.
+* The lane registers the result of each compare as a flag one cycle later, and
+  the count takes the flag. A flag registered in the last cycle of a hop is
+  included in the value loaded at the following hop start, and a flag one
+  cycle later counts towards the new hop. A point compared in the last cycle
+  of a hop therefore counts towards the next hop. In operation the first
+  iteration's clip pass ends within about 2,600 cycles of the hop start, so
+  no flag of it meets a hop start.
 * A read whose request reaches the core in the cycle of the load returns the
   value from before the load, because the read holding register samples the
   registers' outputs in that cycle. A request one cycle later returns the new
