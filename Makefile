@@ -109,6 +109,10 @@ ci:
 	@start=$$(date +%s); \
 	signoff run signoff/rochefort.toml --only lock,design,bench,mutants,coverage || exit 1; \
 	echo "ci: signoff lock, design, bench, mutants and coverage took $$(( $$(date +%s) - start )) s"; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco-sources || exit 1; \
+	signoff run signoff/rochefort-eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci-eco1 || exit 1; \
+	echo "ci: ECO 1 signoff lock, design and bench took $$(( $$(date +%s) - start )) s"; \
 	for step in $(CI_STEPS); do \
 		start=$$(date +%s); \
 		$(MAKE) --no-print-directory $$step || exit 1; \
@@ -118,10 +122,13 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: layout views
+# The release first, then ECO 1 on its routed database
+signoff: layout views eco-layout eco-views
 	signoff run signoff/rochefort.toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k --no-print-directory four_state four_state_fault four_state_final four_state_final_fault \
 		scan_shift_final scan_shift_final_fault check-floorplan em check-views layout-figures || status=1; \
+	signoff run signoff/rochefort-eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

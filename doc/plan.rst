@@ -1068,9 +1068,9 @@ with room. The running counts take leaves of the core clock tree, the loaded
 registers leaves below the event gate and the lane flags leaves below the
 lane's pipeline gate.
 
-The four chains stay equal in length within one flop (section 9). The new
-flops, in nearest-neighbour order, are shared out so that the shortest chains
-take the most, and each share joins its chain behind the chain's released flop
+The four chains keep the lengths that section 9 deals them, equal within one
+flop. The new flops, in nearest-neighbour order, are shared out to reach
+those lengths, and each share joins its chain behind the chain's released flop
 nearest to the share, handing the chain on to that flop's old successor. Their
 scan enable joins the ``scan_en`` tree in the same way as a data input.
 

@@ -574,8 +574,8 @@ foreach entry $eco_sinks {
 # Scan
 # ----------------------------------------------------------------------------
 
-# The chains stay equal in length within one flop: the new flops are shared
-# out so that the shortest chains take the most. Each share, in
+# The chains keep the lengths of the release's band rule, equal within one
+# flop: the new flops are shared out to reach them. Each share, in
 # nearest-neighbour order, joins its chain behind the chain's released flop
 # nearest to the share: A.Q -> new flops -> B.SCD, where B followed A before.
 # Their scan enable joins the scan_en tree.
@@ -649,21 +649,21 @@ while {[llength $left] > 0} {
     set left [lreplace $left $best $best]
 }
 
-# Shares that level the chains
+# Shares that give each chain the length of the release's band rule, the
+# total flop count dealt into four equal bands
 set lengths {}
 foreach flops $chains {
     lappend lengths [llength $flops]
 }
-set shares {0 0 0 0}
-for {set index 0} {$index < [llength $order]} {incr index} {
-    set shortest 0
-    for {set chain 1} {$chain < 4} {incr chain} {
-        if {[lindex $lengths $chain] < [lindex $lengths $shortest]} {
-            set shortest $chain
-        }
+set total [expr {[tcl::mathop::+ {*}$lengths] + [llength $order]}]
+set shares {}
+for {set chain 0} {$chain < 4} {incr chain} {
+    set target [expr {($chain + 1) * $total / 4 - $chain * $total / 4}]
+    set share [expr {$target - [lindex $lengths $chain]}]
+    if {$share < 0} {
+        utl::error ECO 9 "chain $chain already holds [lindex $lengths $chain] flops, more than $target"
     }
-    lset lengths $shortest [expr {[lindex $lengths $shortest] + 1}]
-    lset shares $shortest [expr {[lindex $shares $shortest] + 1}]
+    lappend shares $share
 }
 
 set start 0

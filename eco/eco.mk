@@ -105,3 +105,41 @@ eco-frozen: $(ECO_LAYOUT)/frozen.toml
 
 eco-frozen-update: $(ECO_LAYOUT)/frozen.toml
 	cp $< signoff/rochefort-eco1.frozen.toml
+
+# ----------------------------------------------------------------------------
+# Hand-off views and own checks of the ECO layout
+# ----------------------------------------------------------------------------
+
+# The release's rules, pointed at the ECO's RTL, netlist and layout
+ECO_CHECK_VARIABLES = FINAL_NETLIST=$(ECO_ORFS_RESULTS)/6_final.v FOUR_STATE_DIR=$(ECO_BUILD)/four_state \
+	SCAN_DIR=$(ECO_BUILD)/scan FOUR_STATE_RTL="$(ECO_RTL)" VIEWS=$(ECO_BUILD)/views VIEWS_LAYOUT=$(ECO_LAYOUT) \
+	LAYOUT_REPORTS=$(ECO_LAYOUT)/reports FIGURES_DEF=$(ECO_LAYOUT)/final.def FIGURES_SYNTH=$(ECO_SYNTH_NETLIST)
+
+.PHONY: eco-views eco-checks eco-floorplan eco-em
+
+eco-views: eco-layout
+	$(MAKE) --no-print-directory views $(ECO_CHECK_VARIABLES)
+
+eco-floorplan: $(ECO_LAYOUT)/final.def
+	FLOORPLAN_STAGE=routed FLOORPLAN_DEF=$(ECO_LAYOUT)/final.def FLOORPLAN_CONFIG=flow/config.mk \
+		openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+
+# Reads the segment currents of the ECO sign-off run's IR check
+eco-em:
+	mkdir -p $(ECO_BUILD)/em
+	openroad -python -exit scripts/em/check_em.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+		--odb $(ECO_LAYOUT)/final.odb --ir $(BUILD)/signoff/rochefort-eco1/ir > $(ECO_BUILD)/em/em.log 2>&1 \
+		|| (sed -n '/^limits/,$$p' $(ECO_BUILD)/em/em.log; exit 1)
+	sed -n '/^net /,$$p' $(ECO_BUILD)/em/em.log
+
+eco-checks: eco-views
+	status=0; \
+	$(MAKE) -k --no-print-directory four_state four_state_fault four_state_final four_state_final_fault \
+		scan_shift_final scan_shift_final_fault check-views layout-figures $(ECO_CHECK_VARIABLES) || status=1; \
+	$(MAKE) -k --no-print-directory eco-floorplan eco-em || status=1; \
+	exit $$status
+
+# make views builds the ECO's views too, except in the sub-make above
+ifeq ($(VIEWS),$(BUILD)/views)
+views: eco-views
+endif
