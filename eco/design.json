@@ -81,15 +81,16 @@
     "plusargs": [
       "+test=workload",
       "+test=delay",
-      "+test=mute",
+      "+test=mute_slip",
       "+test=iterations",
-      "+test=drm_slip",
       "+test=soft_reset",
       "+test=spi",
       "+test=resets",
       "+test=clip_limits",
       "+test=reset_spi",
-      "+test=reset_i2s"
+      "+test=reset_i2s",
+      "+test=clip_peak",
+      "+test=clip_floor"
     ],
     "timescale": "1ns/1ps"
   },
