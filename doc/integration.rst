@@ -312,6 +312,19 @@ least hold slack at the fast corner in the write into ``bank_b2``
 (+0.088 ns †).
 
 
+4.3 Design rule markers
+-----------------------
+
+The kit's DRC deck, with its extra rules and the density rules, counts no
+marker in the final GDS. It also reports 859 markers that it does not count:
+the kit's recommended pad exit-length rule (``Pad.fR_M2`` to ``Pad.fR_TM2``),
+one group where each bond pad meets its I/O cell, inside the pad cells that
+the deck takes as black boxes. They were reported by run signoff-5, a
+``make signoff`` from a clean checkout of the release commit, and belong to
+the kit's pad cells as placed, not to the design's own wiring. The pads and
+bond pads are the same in release 1.1.
+
+
 5. Clock, reset and test
 ========================
 
@@ -556,3 +569,27 @@ Constraints       No ``source``. Clocks, worst and total setup and hold     Alik
                   those of ``constraints/MODE.sdc`` at the slow corner
                   without wires
 ================  ========================================================  ==================================
+
+
+7. Release 1.1
+==============
+
+Release 1.1 adds the read-only registers ``CLIP_PEAK_POINTS`` (0x19) and
+``CLIP_FLOOR_POINTS`` (0x1A) of the interface specification, section 6.1.
+Pins, pin order, pads, outline, supplies, clocks, resets and every other
+register are those of release 1.0, and the output bus is bit-exact with it.
+
+The change is a functional ECO on the routed release 1.0 database (the
+specification, section 13). A change in the metal layers alone is not
+possible on release 1.0, because that layout holds no spare cells. The ECO
+places its new cells with every released cell held in place, so no released
+cell moves, 137 released gates that lost their loads are removed, and only
+the nets whose pins changed, with their neighbours, are routed again. The
+scan chains keep their ports, and each chain gains 12 flops (2,120, 2,121,
+2,121 and 2,121 flops).
+
+``make views`` writes the views of release 1.1 under ``build/eco1/views`` with
+the same names and checks as those of section 6, from the ECO's final
+database ``build/eco1/layout/final.odb``. The LEF abstract, pins and supplies
+equal those of release 1.0. The timing models and parasitics differ only by
+the new cells and their nets.

@@ -1084,3 +1084,30 @@ fast corner in each mode, one mode at a time, and a path that starts or ends
 at a new cell and has less than the release's margin of 0.05 ns gets delay
 cells before its endpoint. Released paths are not repaired. The seal ring and
 the fill of the GDS are made as for the release.
+
+13.5 Verification
+-----------------
+
+The ECO's testbench is the release's testbench with a patch. It checks both
+registers at every hop of every run that has expected data against the
+reference model, which counts as section 6.1 of the interface specification
+states. The runs that differ from the release are listed below. Every other
+run is the release's and passes unchanged on the patched RTL.
+
+===========  ==================================================================
+Run          Covers
+===========  ==================================================================
+clip_peak    A peak limit of 12,000, with 294 to 816 peak points in a hop.
+             Reads whose request meets the load and one cycle later, a soft
+             reset and a pin reset in the first clip pass
+clip_floor   A floor limit of 9,000, with ``ITERATIONS`` at 0 in one hop
+mute_slip    The release's mute and drm_slip runs in one run, so that the
+             testbench stays at twelve runs
+resets       The release's checks, and the pin and soft resets in each cycle
+             from two before to two after the hop start that loads the
+             registers, at their minimum lengths, each followed by a read
+===========  ==================================================================
+
+Sign-off runs the testbench on the patched RTL, the ECO's synthesized netlist
+and its routed netlist, and proves the routed netlist equal to the patched
+synthesis. The release's own scripts run on the ECO as on the release.
