@@ -136,10 +136,20 @@ eco-checks: eco-views
 	status=0; \
 	$(MAKE) -k --no-print-directory four_state four_state_fault four_state_final four_state_final_fault \
 		scan_shift_final scan_shift_final_fault check-views layout-figures $(ECO_CHECK_VARIABLES) || status=1; \
-	$(MAKE) -k --no-print-directory eco-floorplan eco-em || status=1; \
+	$(MAKE) -k --no-print-directory eco-floorplan eco-floorplan-fault eco-em || status=1; \
 	exit $$status
 
 # make views builds the ECO's views too, except in the sub-make above
 ifeq ($(VIEWS),$(BUILD)/views)
 views: eco-views
 endif
+
+# The routed check must fail on a copy with one chain link cut
+.PHONY: eco-floorplan-fault
+
+eco-floorplan-fault: $(ECO_LAYOUT)/final.def
+	python3 scripts/floorplan_fault.py cut $< $(ECO_LAYOUT)/floorplan_fault.def
+	! FLOORPLAN_STAGE=routed FLOORPLAN_DEF=$(ECO_LAYOUT)/floorplan_fault.def FLOORPLAN_CONFIG=flow/config.mk \
+		openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $(ECO_LAYOUT)/floorplan_fault.log 2>&1
+	grep "does not reach scan_out" $(ECO_LAYOUT)/floorplan_fault.log
+	rm -f $(ECO_LAYOUT)/floorplan_fault.def
