@@ -122,12 +122,18 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# The release first, then ECO 1 on its routed database
+# The release and ECO 1 are signed off side by side, since each run's design
+# rule check runs on one core for most of its time, and the project's own
+# scripts follow
 signoff: layout views eco-layout eco-views
-	signoff run signoff/rochefort.toml $(SIGNOFF_FLAGS); status=$$?; \
+	status=0; \
+	signoff run signoff/rochefort.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-release.log 2>&1 & release=$$!; \
+	signoff run signoff/rochefort-eco1.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-eco1.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	cat $(BUILD)/signoff-release.log $(BUILD)/signoff-eco1.log; \
 	$(MAKE) -k --no-print-directory four_state four_state_fault four_state_final four_state_final_fault \
 		scan_shift_final scan_shift_final_fault check-floorplan em check-views layout-figures || status=1; \
-	signoff run signoff/rochefort-eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory eco-checks || status=1; \
 	exit $$status
 
