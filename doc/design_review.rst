@@ -135,7 +135,7 @@ R21   Limit repair on the routed design     low       Limit repair stays out of 
       place-and-route tool, whatever the              sign-off electrical check on every
       core box or pad nets.                           final layout.
 R22   In the ECO netlist the running        high      Fixed. A register output is taken     sign-off equiv
-      counts clear at slot 767, phase 74,             from its own register, and every      (eco-1 run
+      counts clear at slot 767, phase 74,             from its own register, and every      (eco1-so-1 run
       where the event gate is closed, and             other reused net is first proved      record)
       not in the last cycle of the hop, so            equal to the patched net by a SAT
       both registers stay 0. Points of                check, else its gates are copied
@@ -148,7 +148,7 @@ R22   In the ECO netlist the running        high      Fixed. A register output i
       ``slot[9:8]``, ``hop_count``,
       ``iterations_done`` and ``taper_2``.
 R23   The new clock leaves load the event   low       None. Sign-off times the released     sign-off slack
-      gate's tree (its first inverter                 paths at +0.071 ns or more, and the   (eco-1 run
+      gate's tree (its first inverter                 paths at +0.071 ns or more, and the   (eco1-so-1 run
       drives 0.051 pF, was 0.011 pF, and              0.05 ns margin is a repair target,    record)
       one leaf hangs a level above the                not a limit. Released paths are not
       others), so every released register             repaired, so that no released cell
