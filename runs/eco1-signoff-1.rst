@@ -1,0 +1,63 @@
+==========================================================
+eco1-signoff-1: make signoff of release 1.0 and ECO 1
+==========================================================
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=4`` was started at 15:50 from a
+clean checkout of commit e1235d7 with an empty build folder. It rebuilt
+synthesis, the release layout, fill and views, then ECO 1 on that routed
+database with its own fill and views, and ran the two whole sign-off runs
+side by side. The release's final DEF is identical to that of signoff-4 and
+signoff-5 (checksum c69075f3ec20), and the ECO's final DEF is identical to
+the one built in the working tree (d5b8b6c61562).
+
+Release 1.0
+===========
+
+The release run gave SIGNOFF PASS in 4,155 s, with every check passing
+(30 passed; not applicable: frozen, rebuilt, levels, record)::
+
+    PASS  slack        63 of 63 items passed, 448 s
+    PASS  electrical   28 of 28 items passed, 443 s
+    PASS  ir           2 of 2 items passed, 895 s
+    PASS  lvs          22 of 22 items passed, 1908 s
+    PASS  drc          3 of 3 items passed, 4155 s
+          note: not counted: 859 markers inside black boxes, where a bond pad
+                meets its I/O cell (Pad.fR_M2, Pad.fR_M3, ...)
+    PASS  faults       4 of 4 items passed, 383 s
+    SIGNOFF PASS rochefort: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Its figures equal those of signoff-5. The release's own scripts followed in
+the same make run.
+
+ECO 1
+=====
+
+The first ECO run of this make run was stopped by the kernel's
+out-of-memory killer at about 16:32, 14 minutes in, after routing had
+passed. A whole run of ECO 1 in the working tree (started at 15:31) was
+killed at the same moment: three whole sign-off runs at 10 to 13 GB each,
+with the layouts beside them, were more than the 47 GB of the machine. The
+ECO run was started again at 17:24 in the same checkout and build folder
+(``signoff run signoff/rochefort-eco1.toml --record``), beside the release
+run's own scripts.
+
+Own scripts
+===========
+
+The make run then ran the project's own scripts on both layouts. On the
+release every one passed and every fault run failed as required:
+four-state on the RTL and on the routed netlist, scan shift through every
+chain of the routed netlist (``SCAN PASS``, and ``SCAN FAIL`` with one link
+broken), the floorplan check, the current density check (``EM PASS``), the
+view checks and the layout figures. On the ECO the same scripts passed on
+its patched RTL, routed netlist and final layout, with the floorplan check in
+its routed mode (``scan chains: 2120 2121 2121 2121 flops``, and ``FAIL scan
+chain 2 does not reach scan_out[2]`` with one link cut), except the current
+density check, which found no current file because the ECO run that writes
+it had been killed::
+
+    check_em: no current file build/signoff/rochefort-eco1/ir/VDD.current.csv
+    EM FAIL
+
+So ``make signoff`` ended with exit 2. The check is run again on the rerun's
+currents below.
