@@ -125,7 +125,7 @@ SIGNOFF_FLAGS ?=
 # The release and ECO 1 are signed off side by side, since each run's design
 # rule check runs on one core for most of its time, and the project's own
 # scripts follow
-signoff: layout views eco-layout eco-views
+signoff: layout views eco-sources eco-layout eco-frozen eco-views
 	status=0; \
 	signoff run signoff/rochefort.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-release.log 2>&1 & release=$$!; \
 	signoff run signoff/rochefort-eco1.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-eco1.log 2>&1 & eco=$$!; \
