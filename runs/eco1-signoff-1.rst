@@ -61,3 +61,58 @@ it had been killed::
 
 So ``make signoff`` ended with exit 2. The check is run again on the rerun's
 currents below.
+
+ECO 1, second run
+=================
+
+The second ECO run found the layout sound and the patched sources missing.
+``make signoff`` built the ECO's layout and views but not its patched
+testbench and model, nor the rebuilt frozen table, so the checks that need
+them could not run. The prerequisites were added in commit d788e07::
+
+    ERROR bench        0 of 1 items passed, 0 s
+          error run: the design's bench: there is no file build/eco1/tb/rochefort_tb_pkg.sv
+    FAIL  design       8 of 10 items passed, 1 s
+          fail files: 1 named files do not exist: build/eco1/model/cfr_model.py
+    ERROR rebuilt      0 of 1 items passed, 0 s
+
+Every other check passed: lock, size, placement, structure, antenna, grid,
+parasitics, electrical, corners, slack (63 of 63), crossings, equiv, macros,
+clocks, sdc, constrained, exceptions, frozen, routing, rtl, LVS (22 of 22)
+and DRC::
+
+    PASS  drc          3 of 3 items passed, 4543 s
+          note: not counted: 859 markers inside black boxes, where a bond pad
+                meets its I/O cell (Pad.fR_M2, ..., Pad.fR_TM2)
+
+The whole ECO run on the working tree that the out-of-memory killer stopped
+had already passed on the same layout (its final DEF has the same checksum)
+the checks that the second run could not run: bench (18 of 18), coverage,
+power (6 of 6), gatesim (24 of 24, on the ECO's synthesized and routed
+netlists), IR drop (2 of 2) and mutants (2 of 2), as well as everything
+above but DRC. No single run has therefore given SIGNOFF PASS for ECO 1 yet,
+and the faults, goals and record checks have not passed in any run. A run of
+the missing checks (``--only``, own ``--out``) was still in its bench when
+the session ended. Each open item stands in ``signoff/pending``.
+
+Figures
+=======
+
+Worst slack of ECO 1 by mode and corner, against release 1.0 (signoff-5),
+both from the sign-off command's timing:
+
+============  ======  =========  =========  =========  =========
+Mode          Corner  Setup 1.0  Setup 1.1  Hold 1.0   Hold 1.1
+============  ======  =========  =========  =========  =========
+func          slow    +0.763     +0.760     +0.276     +0.276
+func          fast    +1.760     +1.760     +0.088     +0.094
+scan_shift    slow    +12.815    +12.753    +0.178     +0.176
+scan_shift    fast    +19.331    +19.312    +0.058     +0.057
+scan_capture  slow    +11.660    +11.659    +0.178     +0.176
+scan_capture  fast    +18.755    +18.755    +0.058     +0.057
+============  ======  =========  =========  =========  =========
+
+The ECO added 357 cells, removed 137, resized none and moved none, and 858
+nets were routed again (frozen check). The ECO's IR drop and DRC results are
+those quoted above; its current density check has not yet been run on
+currents of its own.
