@@ -1062,11 +1062,16 @@ are taken out for the legalizer and put back wherever no new cell lies.
 A new input joins the nearest net of the released buffer tree of its source
 that has fewer than 8 loads, and where a full net is far nearer, the nearest
 load and the new pin move to a new buffer. A clock pin joins a leaf of its
-tree with room within 150 um. Otherwise a new leaf cell, of the master of the
-nearest leaf's driver, hangs on the nearest branch net of the right polarity
-with room. The running counts take leaves of the core clock tree, the loaded
-registers leaves below the event gate and the lane flags leaves below the
-lane's pipeline gate.
+tree that clocks only flops and has room within 150 um; the leaves of macros
+and of clock gates are balanced ahead of the flops and take no new flop.
+Otherwise a new leaf cell, of the master of the nearest such leaf's driver,
+is placed at the new flop and hangs at that leaf's depth: on the leaf's parent
+net if it has room, or else below a copy of each tree cell between that
+parent and the nearest net above it with room, placed beside the cell it
+copies. The new flops therefore pass as many tree cells as their neighbours
+and keep the tree's polarity. The running counts take leaves of the core clock
+tree, the loaded registers leaves below the event gate and the lane flags
+leaves below the lane's pipeline gate.
 
 The four chains keep the lengths that section 9 deals them, equal within one
 flop. The new flops, in nearest-neighbour order, are shared out to reach

@@ -304,18 +304,14 @@ proc tree_all {root} {
     return $result
 }
 
-proc is_leaf {net} {
-    foreach iterm [loads $net] {
-        if {[regexp {^sg13g2_(buf|dlygate|inv_)} [[[$iterm getInst] getMaster] getName]]} {
-            return 0
-        }
+# A leaf that clocks only flops. A leaf of a macro or of a clock gate is
+# balanced apart from them, ahead of the flops, and takes no new flop.
+proc is_register_leaf {net} {
+    if {[llength [loads $net]] == 0} {
+        return 0
     }
-    return 1
-}
-
-proc is_branch {net} {
     foreach iterm [loads $net] {
-        if {![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        if {![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
             return 0
         }
     }
@@ -394,10 +390,11 @@ proc join_tree {iterm root point clock} {
     return $output
 }
 
-# A clock pin joins a leaf net of its clock tree with room within 150 um.
-# Otherwise a new leaf buffer, of the master of the nearest leaf, is hung on
-# that leaf's parent net, or on the nearest net above it with room, and
-# placed at the new flop.
+# A clock pin joins a register leaf net of its clock tree with room within
+# 150 um.
+# Otherwise a new leaf buffer, of the master of the nearest leaf, is placed
+# at the new flop and hung at that leaf's depth: on its parent net, or below
+# copies of the tree cells between it and the nearest net above with room.
 set leaf_count 0
 
 proc join_clock {iterm root point} {
@@ -407,7 +404,7 @@ proc join_clock {iterm root point} {
     set nearest ""
     set nearest_distance 1e12
     foreach net [tree_nets $root] {
-        if {![is_leaf $net] || [llength [loads $net]] == 0} continue
+        if {![is_register_leaf $net]} continue
         set d [net_distance $net $point]
         if {$d < $nearest_distance} {
             set nearest $net
@@ -427,51 +424,40 @@ proc join_clock {iterm root point} {
         utl::error ECO 2 "no leaf in the clock tree of [$root getName]"
     }
 
-    # The new leaf takes the master of the nearest leaf's driver and hangs on
-    # the nearest net of the tree with room whose polarity that master needs.
-    # Where none has room, an inverter pair hangs on a net of the root's
-    # polarity.
-    set leaf_master [[[driver $nearest] getInst] getMaster]
+    # The new leaf takes the master of the nearest leaf's driver and hangs at
+    # that leaf's depth: on the leaf's parent net if it has room, or else on
+    # the nearest net above it with room through a copy of each tree cell in
+    # between, so that the new flops pass as many tree cells as their
+    # neighbours and the polarity follows.
+    set leaf_driver [[driver $nearest] getInst]
+    set leaf_master [$leaf_driver getMaster]
     if {![regexp {^sg13g2_(buf|inv)_} [$leaf_master getName]]} {
         utl::error ECO 8 "leaf [$nearest getName] is not driven by a tree cell"
     }
-    set needed [expr {[string match sg13g2_inv_* [$leaf_master getName]] ? 1 : 0}]
-    set ranked {}
-    foreach entry [tree_all $root] {
-        lassign $entry net parity
-        if {[llength [loads $net]] >= $fanout_limit || ![is_branch $net]} continue
-        lappend ranked [list $net $parity [net_distance $net $point]]
-    }
-    set parent ""
-    set pair 0
-    foreach entry [lsort -real -index 2 $ranked] {
-        if {[lindex $entry 1] == $needed} {
-            set parent [lindex $entry 0]
-            break
+    set stages {}
+    set parent [[$leaf_driver findITerm A] getNet]
+    while {[llength [loads $parent]] >= $fanout_limit} {
+        set above [driver $parent]
+        if {$above eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$above getInst] getMaster] getName]]} {
+            utl::error ECO 7 "no net with room above leaf [$nearest getName] in the clock tree of [$root getName]"
         }
-    }
-    if {$parent eq "" && $needed == 1} {
-        foreach entry [lsort -real -index 2 $ranked] {
-            if {[lindex $entry 1] == 0} {
-                set parent [lindex $entry 0]
-                set pair 1
-                break
-            }
-        }
-    }
-    if {$parent eq ""} {
-        utl::error ECO 7 "no net with room in the clock tree of [$root getName]"
+        set stages [linsert $stages 0 [$above getInst]]
+        set parent [[[$above getInst] findITerm A] getNet]
     }
     incr leaf_count
-    if {$pair} {
-        set first [odb::dbInst_create $block $leaf_master "eco1_clock_pair_$leaf_count"]
-        lappend new_insts $first
-        set middle [unique_net "eco1_clock_pair_net_$leaf_count"]
-        [$first findITerm A] connect $parent
-        [$first findITerm Y] connect $middle
-        $first setLocation [lindex $point 0] [lindex $point 1]
-        $first setPlacementStatus PLACED
+    set depth 0
+    foreach stage $stages {
+        incr depth
+        set copy [odb::dbInst_create $block [$stage getMaster] "eco1_clock_stage_${leaf_count}_$depth"]
+        lappend new_insts $copy
+        set middle [unique_net "eco1_clock_stage_net_${leaf_count}_$depth"]
+        [$copy findITerm A] connect $parent
+        [$copy findITerm [expr {[string match sg13g2_inv_* [[$copy getMaster] getName]] ? "Y" : "X"}]] connect $middle
+        # Beside the cell it copies, so that its input wire is alike
+        $copy setLocation [[$stage getBBox] xMin] [[$stage getBBox] yMin]
+        $copy setPlacementStatus PLACED
         touch $parent
+        note "clock stage [$middle getName] of [[$copy getMaster] getName] on [$parent getName], copy of [$stage getName]"
         set parent $middle
     }
     set buffer [odb::dbInst_create $block $leaf_master "eco1_clock_leaf_$leaf_count"]
@@ -483,7 +469,7 @@ proc join_clock {iterm root point} {
     $buffer setLocation [lindex $point 0] [lindex $point 1]
     $buffer setPlacementStatus PLACED
     touch $parent
-    note "clock leaf [$output getName] of [$leaf_master getName] on [$parent getName] (pair $pair) for [[$iterm getInst] getName]"
+    note "clock leaf [$output getName] of [$leaf_master getName] on [$parent getName] (stages [llength $stages]) for [[$iterm getInst] getName]"
     return $output
 }
 
