@@ -111,8 +111,8 @@ ci:
 	echo "ci: signoff lock, design, bench, mutants and coverage took $$(( $$(date +%s) - start )) s"; \
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory eco-sources || exit 1; \
-	signoff run signoff/rochefort-eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci-eco1 || exit 1; \
-	echo "ci: ECO 1 signoff lock, design and bench took $$(( $$(date +%s) - start )) s"; \
+	signoff run signoff/rochefort-eco1.toml --only lock,design --out $(BUILD)/signoff/ci-eco1 || exit 1; \
+	echo "ci: ECO 1 signoff lock and design took $$(( $$(date +%s) - start )) s"; \
 	for step in $(CI_STEPS); do \
 		start=$$(date +%s); \
 		$(MAKE) --no-print-directory $$step || exit 1; \
@@ -122,16 +122,15 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# The release and ECO 1 are signed off side by side, since each run's design
-# rule check runs on one core for most of its time, and the project's own
+# The release and ECO 1 are signed off one after the other, because two
+# whole runs side by side outgrow 47 GB of memory, and the project's own
 # scripts follow
 signoff: layout views eco-sources eco-layout eco-frozen eco-views
 	status=0; \
-	signoff run signoff/rochefort.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-release.log 2>&1 & release=$$!; \
-	signoff run signoff/rochefort-eco1.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-eco1.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	cat $(BUILD)/signoff-release.log $(BUILD)/signoff-eco1.log; \
+	signoff run signoff/rochefort.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-release.log 2>&1 || status=1; \
+	cat $(BUILD)/signoff-release.log; \
+	signoff run signoff/rochefort-eco1.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-eco1.log 2>&1 || status=1; \
+	cat $(BUILD)/signoff-eco1.log; \
 	$(MAKE) -k --no-print-directory four_state four_state_fault four_state_final four_state_final_fault \
 		scan_shift_final scan_shift_final_fault check-floorplan em check-views layout-figures || status=1; \
 	$(MAKE) -k --no-print-directory eco-checks || status=1; \
