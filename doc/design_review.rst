@@ -147,16 +147,16 @@ R22   In the ECO netlist the running        high      Fixed. A register output i
       took released next-state nets for
       ``slot[9:8]``, ``hop_count``,
       ``iterations_done`` and ``taper_2``.
-R23   The new clock leaves load the event   low       None. Sign-off times the released     sign-off slack
-      gate's tree (its first inverter                 paths at +0.071 ns or more, and the   (eco1-so-1 run
-      drives 0.051 pF, was 0.011 pF, and              0.05 ns margin is a repair target,    record)
-      one leaf hangs a level above the                not a limit. Released paths are not
-      others), so every released register             repaired, so that no released cell
-      behind the gate is clocked 86 ps                moves.
-      later at the fast corner. The
-      released scan link into
-      ``hop_count[4]`` falls from +0.128
-      to +0.042 ns in the hold repair's
+R23   The new clock leaves load the event   low       Partly fixed. New leaves hang at      layout record
+      gate's tree (its first inverter                 their neighbours' depth, never on a   eco1-layout,
+      drives 0.051 pF, was 0.011 pF, and              clock gate's or macro's leaf, so the  attempt 5;
+      one leaf hangs a level above the                register skew of ``core_clk`` stays   sign-off slack
+      others), so every released register             near release 1.0's. The gate's tree   (eco1-so-2 run
+      behind the gate is clocked 86 ps                still carries the new leaves, and     record)
+      later at the fast corner. The                   released paths are not repaired, so
+      released scan link into                         that no released cell moves. Sign-off
+      ``hop_count[4]`` falls from +0.128              times them, and the 0.05 ns margin
+      to +0.042 ns in the hold repair's               is a repair target, not a limit.
       own timing (sign-off: +0.147 to
       +0.071 ns).
 R24   The 48 new flops join two chains,     low       Fixed. The new flops are shared out   floorplan check,

@@ -2,10 +2,10 @@
 eco1-layout: ECO 1 on the release 1.0 layout
 ============================================
 
-ECO 1 was laid out four times on the routed release 1.0 database, each time
+ECO 1 was laid out five times on the routed release 1.0 database, each time
 from a clean ``make eco-layout`` and judged with ``signoff run
-signoff/rochefort-eco1.toml --only`` the layout checks and, for the last, the
-project's own scripts. Every attempt added 356 to 358 cells, removed 137
+signoff/rochefort-eco1.toml --only`` the layout checks and, for the last two,
+the project's own scripts. Every attempt added 356 to 359 cells, removed 137
 released gates, moved no released cell and passed slack, electrical, frozen
 and routing. The attempts differed in equivalence and scan as below.
 
@@ -17,6 +17,7 @@ Attempt  Commit    Change                                        equiv        Sc
 3        754835b   Every reused gate net proved by SAT, chains   pass         chains 0, 3
                    levelled by shortest first                                 fail
 4        c11f7c3   Chains given the release's band lengths       pass         pass
+5        5277042   Clock leaves at their neighbours' depth       pass         pass
 =======  ========  ============================================  ===========  ============
 
 Attempt 1 failed sign-off equivalence on the 44 new counter registers, the
@@ -54,13 +55,42 @@ passes.
 
 Attempt 4's hold repair found one new path below the 0.05 ns margin, the
 scan link into ``peak_points[0]`` at -0.067 ns in the scan shift mode at the
-fast corner, and mended it with one delay cell. The clock tree of the event
-counter gate had no leaf parent with room, so one new leaf hangs on a branch
-net two levels above its neighbours, and the new leaves load that gate's
-tree. The register skew of ``core_clk`` in the project's own clock figures
-rose from 0.276 to 0.702 ns at the slow corner and from 0.127 to 0.316 ns at
-the fast corner (release figures from the release layout, ECO figures from
-attempt 4). Timing passes in every mode at every corner; a leaf hung at the
-depth of its neighbours through an inverter pair would avoid the rise, and is
-not done. The whole sign-off runs of this layout are recorded in
-``eco1-signoff-1.rst``.
+fast corner, and mended it with one delay cell. Its clock leaves raised the
+register skew of ``core_clk`` from 0.276 to 0.702 ns at the slow corner and
+from 0.127 to 0.316 ns at the fast corner (release figures from the release
+layout, ECO figures from attempt 4, the project's own clock figures). The
+clock arrivals at the slow corner showed two causes::
+
+    clknet_0__000628_ -> eco1_clock_leaf_4 (inv_8) -> peak_points[4..]  3.114 ns
+    clknet_2_0__f__000628_ -> clkbuf_leaf_0..5 (inv_8) -> flops          3.654 ns
+    clknet_26_8__f__000581_ -> clkbuf_leaf_41 (buf_8) -> u_limit_gate CLK
+                            -> eco1_clock_leaf_3, _5 -> running counts  3.30 ns
+
+One new leaf of the event gate's tree hung on the tree's root net, a buffer
+stage short of its neighbours, because the leaves' parent net was full. The
+running counts joined the leaf of the limit registers' clock gate, which the
+tree builder balances ahead of the flops, and two new leaves beside it.
+
+Attempt 5 takes only leaves that clock flops alone, and hangs a new leaf at
+the depth of the nearest of them: on its parent net, or below a copy of each
+tree cell between that parent and the nearest net above it with room. The
+event gate's tree gets one copy of its ``sg13g2_buf_8`` stage and the core
+tree one copy of a ``sg13g2_buf_8`` stage, so the ECO adds six leaves and
+two stage cells, 359 cells in all. No new path needed a hold delay cell.
+Slow-corner arrivals of the new flops against their neighbours::
+
+    event gate, beside released leaves     3.684 to 3.700 ns   (released 3.658 to 3.668)
+    event gate, below the stage copy       3.538 to 3.543 ns
+    core tree, beside released leaves      3.573 to 3.581 ns   (released 3.569 to 3.623)
+    core tree, below the stage copy        3.464 to 3.470 ns
+
+The flops below a stage copy are early by 0.12 to 0.13 ns, because the copy
+drives one leaf where the released cell drives six to eight. They lie within
+the release's spread of register arrivals (3.470 to 3.746 ns). The sign-off
+command's slack, electrical, frozen, equivalence, clock, placement and
+structure checks pass on attempt 5 (setup +0.755 ns at func slow, hold
++0.057 ns), as do the scan shift run (2,120, 2,121, 2,121, 2,121 flops, fault
+run failing) and the routed floorplan check with its fault run.
+
+The whole sign-off runs of attempt 4 are recorded in ``eco1-signoff-1.rst``
+and those of attempt 5 in ``eco1-signoff-2.rst``.

@@ -22,9 +22,10 @@ faults-1   bench and four planted faults   n/a          n/a        n/a         n
 signoff-5  make signoff, clean checkout    +0.763       0.0        +0.058      0          0            84,232   ``signoff-5.rst``
 release-1  release bars on 85e418c         +0.763       0.0        +0.058      0          0            84,232   ``release-1.rst``
 mutants-2  forced collision, mutants       n/a          n/a        n/a         n/a        n/a          n/a      ``mutants-2.rst``
-eco1-lay   ECO 1 layout, four attempts     +0.760       0.0        +0.057      0          not run      84,452   ``eco1-layout.rst``
+eco1-lay   ECO 1 layout, five attempts     +0.755       0.0        +0.057      0          not run      84,454   ``eco1-layout.rst``
 eco1-chk1  ECO 1 layout checks, c11f7c3    +0.760       0.0        +0.057      0          not run      84,452   ``eco1-layout.rst``
 eco1-so-1  make signoff, both, e1235d7     see record   see record see record  0          see record   84,452   ``eco1-signoff-1.rst``
+eco1-so-2  make signoff, both, 5277042     +0.755       0.0        +0.057      0          0            84,454   ``eco1-signoff-2.rst``
 =========  ==============================  ===========  =========  ==========  =========  ===========  =======  =================
 
 (1) Only the output bus, timed against the ideal forwarded clock; every

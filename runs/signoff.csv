@@ -20,3 +20,24 @@ rochefort,setup_slack_ns,0.762642
 rochefort,synth_cells,65895
 rochefort,timed_endpoints,85668
 rochefort,wire_length_um,5.72003e+06
+rochefort-eco1,bench_bank_conflicts,0
+rochefort-eco1,bench_bank_read_cycles,5
+rochefort-eco1,bench_bank_read_spread,0
+rochefort-eco1,bench_bank_write_cycles,4
+rochefort-eco1,bench_bank_write_spread,0
+rochefort-eco1,bench_iteration_cycles,8427
+rochefort-eco1,bench_iterations_per_hop,9
+rochefort-eco1,cell_area_um2,1.22699e+06
+rochefort-eco1,core_area_um2,4.46574e+06
+rochefort-eco1,die_area_um2,8.06106e+06
+rochefort-eco1,excepted_endpoints,18366
+rochefort-eco1,exceptions,17
+rochefort-eco1,hold_slack_ns,0.056841
+rochefort-eco1,max_delays_ns,28.6806
+rochefort-eco1,multicycles,4
+rochefort-eco1,period_ns,8.6806
+rochefort-eco1,power_mw,64.3385
+rochefort-eco1,setup_slack_ns,0.754985
+rochefort-eco1,synth_cells,66139
+rochefort-eco1,timed_endpoints,86148
+rochefort-eco1,wire_length_um,5.75215e+06
