@@ -109,3 +109,17 @@ Power, typical corner, workload        64.1 mW              64.3 mW
 DRC                                    0 counted, 859 not   0 counted, 859 not
 LVS                                    22 of 22             22 of 22
 =====================================  ===================  ===================
+
+Fault check with the rows removed
+=================================
+
+With ``signoff/pending`` empty (commit e0566d5), ``signoff run
+signoff/rochefort-eco1.toml --only faults,record --out
+build/signoff/eco1-rows`` in the same build passed the fault check, and the
+record check could not judge a partial run::
+
+    PASS  faults       1 of 1 items passed, 1629 s
+    ERROR record       0 of 1 items passed, 0 s
+          error run: the checks that ran gave no figure
+
+The record check therefore waits for the next whole ECO run.
