@@ -136,7 +136,8 @@ eco-checks: eco-views
 	status=0; \
 	$(MAKE) -k --no-print-directory four_state four_state_fault four_state_final four_state_final_fault \
 		scan_shift_final scan_shift_final_fault check-views layout-figures $(ECO_CHECK_VARIABLES) || status=1; \
-	$(MAKE) -k --no-print-directory eco-floorplan eco-floorplan-fault eco-em || status=1; \
+	$(MAKE) -k --no-print-directory eco-floorplan eco-floorplan-fault eco-em eco-clip-counts eco-clip-counts-fault \
+		eco-equivalence eco-equivalence-fault || status=1; \
 	exit $$status
 
 # make views builds the ECO's views too, except in the sub-make above
