@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk : ECO 1 synthesis, layout and equivalence tool calls
+# eco.mk : ECO 1 synthesis, layout, equivalence and simulation tool calls
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -78,3 +78,74 @@ $(ECO_LAYOUT)/final.done: $(ECO_LAYOUT)/eco.done
 	rm -f $(ECO_ORFS_RESULTS)/6_final.* $(ECO_ORFS_RESULTS)/6_1_merged.gds
 	$(ECO_ORFS) do-6_report do-gds > $(ECO_LAYOUT)/final.log 2>&1 || (tail -30 $(ECO_LAYOUT)/final.log; exit 1)
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Equivalence of the ECO's routed netlist with the patched RTL
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-equivalence eco-equivalence-fault
+
+eco-equivalence: $(ECO_LAYOUT)/final.done
+	tools/equivalence.sh $(ECO_ORFS_RESULTS)/6_final.v $(ECO_SYNTH_DIR)/stages $(ECO_BUILD)/equivalence $(ECO_RTL)
+
+# A copy with the lowest bit of CLIP_PEAK_POINTS tied low must fail. eqcheck
+# answers such faults with no answer (exit 2), not a difference (exit 1),
+# because it finds no trace from the register through the SPI read to a pin
+ECO_EQUIVALENCE_FAULT = $(ECO_BUILD)/equivalence_fault
+
+eco-equivalence-fault: $(ECO_LAYOUT)/final.done eco/netlist_fault.py
+	mkdir -p $(ECO_EQUIVALENCE_FAULT)
+	python3 eco/netlist_fault.py --register 'u_core.u_ctl.u_counters.peak_points[0]' \
+		$(ECO_ORFS_RESULTS)/6_final.v $(ECO_EQUIVALENCE_FAULT)/netlist.v
+	if tools/equivalence.sh $(ECO_EQUIVALENCE_FAULT)/netlist.v $(ECO_SYNTH_DIR)/stages $(ECO_EQUIVALENCE_FAULT)/job \
+		$(ECO_RTL) > $(ECO_EQUIVALENCE_FAULT)/equivalence.log 2>&1; then \
+		tail -3 $(ECO_EQUIVALENCE_FAULT)/equivalence.log; exit 1; fi
+	grep "^equivalence: FAILED" $(ECO_EQUIVALENCE_FAULT)/equivalence.log
+
+# ----------------------------------------------------------------------------
+# Clip counts: unit bench of the patched clip unit and counters
+# ----------------------------------------------------------------------------
+
+CLIP_COUNTS         = $(ECO_BUILD)/clip_counts
+CLIP_COUNTS_SOURCES = clip_unit.v clip_lane.v clip_rsqrt_rom.v clip_taper_rom.v ctl_counters.v lib_clock_gate.v
+CLIP_COUNTS_KIT     = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                      $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# $(1): folder of the RTL
+clip_counts_sim = poppy sim --threads 4 --top clip_counts_tb $(CLIP_COUNTS_KIT) \
+                  $(addprefix $(1)/,$(CLIP_COUNTS_SOURCES)) eco/clip_counts_tb.sv \
+                  +vectors=$(CLIP_COUNTS)/vectors.txt
+
+.PHONY: eco-clip-counts eco-clip-counts-fault
+
+$(CLIP_COUNTS)/vectors.txt: eco/clip_counts.py $(ECO_BUILD)/model.done
+	mkdir -p $(CLIP_COUNTS)
+	rm -f $@
+	python3 eco/clip_counts.py --model $(ECO_BUILD)/model/cfr_model.py --out $(CLIP_COUNTS) \
+		> $(CLIP_COUNTS)/vectors.log 2>&1 || (cat $(CLIP_COUNTS)/vectors.log; exit 1)
+	@head -1 $(CLIP_COUNTS)/vectors.log
+
+eco-clip-counts: $(ECO_BUILD)/rtl.done $(CLIP_COUNTS)/vectors.txt
+	$(call clip_counts_sim,$(ECO_BUILD)/rtl) > $(CLIP_COUNTS)/sim.log 2>&1 || (tail -20 $(CLIP_COUNTS)/sim.log; exit 1)
+	grep -q "^CLIP COUNTS PASS" $(CLIP_COUNTS)/sim.log
+	@grep "^CLIP COUNTS" $(CLIP_COUNTS)/sim.log
+
+# $(1): mutant, $(2): file, $(3): sed edit. A copy that the edit leaves
+# unchanged stops the run, so a stale pattern cannot pass as a caught fault.
+define clip_counts_fault
+	rm -rf $(CLIP_COUNTS)/fault/$(1)
+	mkdir -p $(CLIP_COUNTS)/fault/$(1)
+	cp $(addprefix $(ECO_BUILD)/rtl/,$(CLIP_COUNTS_SOURCES)) $(CLIP_COUNTS)/fault/$(1)
+	sed -i '$(3)' $(CLIP_COUNTS)/fault/$(1)/$(2)
+	! cmp -s $(ECO_BUILD)/rtl/$(2) $(CLIP_COUNTS)/fault/$(1)/$(2)
+	if $(call clip_counts_sim,$(CLIP_COUNTS)/fault/$(1)) > $(CLIP_COUNTS)/fault/$(1).log 2>&1; then \
+		tail -20 $(CLIP_COUNTS)/fault/$(1).log; exit 1; fi
+	@grep "^CLIP COUNTS FAIL" $(CLIP_COUNTS)/fault/$(1).log || (tail -20 $(CLIP_COUNTS)/fault/$(1).log; exit 1)
+endef
+
+# Non-strict compares, a load without the last cycle's flags, and later passes counted
+eco-clip-counts-fault: $(ECO_BUILD)/rtl.done $(CLIP_COUNTS)/vectors.txt
+	$(call clip_counts_fault,peak_equal,clip_lane.v,s/\(above_peak *= magnitude_2\) >/\1 >=/)
+	$(call clip_counts_fault,floor_equal,clip_lane.v,s/\(below_floor *= magnitude_2\) </\1 <=/)
+	$(call clip_counts_fault,load_early,ctl_counters.v,s/\(_points *<= \)\(peak\|floor\)_next/\1\2_running/)
+	$(call clip_counts_fault,any_pass,clip_lane.v,s/valid_2 & first_2 & /valid_2 \& /)
