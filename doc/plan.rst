@@ -1115,4 +1115,38 @@ resets       The release's checks, and the pin and soft resets in each cycle
 
 Sign-off runs the testbench on the patched RTL, the ECO's synthesized netlist
 and its routed netlist, and proves the routed netlist equal to the patched
-synthesis. The release's own scripts run on the ECO as on the release.
+synthesis. The release's own scripts run on the ECO as on the release, and
+the routed netlist is also proved equal to the patched RTL
+(``make eco-equivalence``).
+
+Cases that the chip-level runs cannot reach within their time are covered by
+a unit testbench of the patched clip unit and counters (``make
+eco-clip-counts``). It runs both modules with two lanes, their default, so
+the lane that the chip holds once is compared twice over and the counter adds
+two flags a cycle. Each flag and count is checked in every cycle against the
+reference model, 5,624 checks in all, in the cases listed below.
+
+==================  ==========================================================
+Case                Points and limits
+==================  ==========================================================
+Square edges        Squared magnitude exactly at each limit's square and one
+                    step either side, zero points, full-scale points
+Floor above peak    Peak 1,000 and floor 2,000: points above the peak count
+                    as peak points only, points at or below it as floor
+                    points
+Floor 0 and 1       No floor point at 0, zero points at 1
+Region edges        Points 255, 256, 511, 512, 1,567, 1,568 and the taper
+Later passes        The same points with the first-pass flag low, and a later
+                    pass right after a first one
+Held limits         Limit registers written inside a pass, which the clip
+                    unit holds until the pass ends
+Hop end             Flags in the hop end cycle (loaded) and the cycle after
+                    it (new hop), hop ends in two cycles in a row
+Block               2,048 random points with 256 on a limit, against the
+                    model's count of the whole block
+Reset               A datapath reset with flags in flight
+==================  ==========================================================
+
+Four mutated copies of the RTL must fail it: either compare made non-strict,
+the load taking the running count without the last cycle's flags, and later
+passes counted.
