@@ -154,10 +154,10 @@ R23   The new clock leaves load the event   low       Partly fixed. New leaves h
       others), so every released register             near release 1.0's. The gate's tree   (eco1-so-2 run
       behind the gate is clocked 86 ps                still carries the new leaves, and     record)
       later at the fast corner. The                   released paths are not repaired, so
-      released scan link into                         that no released cell moves. Sign-off
-      ``hop_count[4]`` falls from +0.128              times them, and the 0.05 ns margin
-      to +0.042 ns in the hold repair's               is a repair target, not a limit.
-      own timing (sign-off: +0.147 to
+      released scan link into                         that no released cell moves.
+      ``hop_count[4]`` falls from +0.128              Sign-off times them, and the 0.05 ns
+      to +0.042 ns in the hold repair's               margin is a repair target, not a
+      own timing (sign-off: +0.147 to                 limit.
       +0.071 ns).
 R24   The 48 new flops join two chains,     low       Fixed. The new flops are shared out   floorplan check,
       which then hold 2,112, 2,153, 2,109             so that the shortest chains take the  routed (chains
@@ -166,19 +166,19 @@ R24   The 48 new flops join two chains,     low       Fixed. The new flops are s
       specification, section 9, asks for
       four chains of equal length within
       one flop.
-R25   With ``CLIP_PEAK`` at 1,000 and       low       Fixed in the interface                none: no run
-      ``CLIP_FLOOR`` at 2,000 the point               specification, section 6.1, which     sets the floor
-      (1,000, 0) lies exactly at the peak,            now states the strict compares, the   above the peak
-      yet it is raised to the floor and               peak compare first, and both cases.
+R25   With ``CLIP_PEAK`` at 1,000 and       low       Fixed in the interface                clip count unit
+      ``CLIP_FLOOR`` at 2,000 the point               specification, section 6.1, which     testbench (floor
+      (1,000, 0) lies exactly at the peak,            now states the strict compares, the   above peak, floor
+      yet it is raised to the floor and               peak compare first, and both cases.   0 and 1)
       counted as a floor point, against
       the interface specification, section
       6.1. With ``CLIP_FLOOR`` at 0 the
       zero points of hop 1 are not
       counted.
-R26   The hop boundary of the counts is     low       Fixed in the interface                none: no flag
-      given for the cycle of a decision,              specification, section 6.1, which     meets a hop
-      but the lane compares in one cycle              places the boundary on the flag, one  start in
-      and the counters add its registered             cycle after the compare.              operation
+R26   The hop boundary of the counts is     low       Fixed in the interface                clip count unit
+      given for the cycle of a decision,              specification, section 6.1, which     testbench (hop
+      but the lane compares in one cycle              places the boundary on the flag, one  end cases); no
+      and the counters add its registered             cycle after the compare.              chip-level run
       flag in the next. A point compared
       in the last cycle of a hop counts
       towards the next hop.
