@@ -27,6 +27,7 @@ eco1-chk1  ECO 1 layout checks, c11f7c3    +0.760       0.0         +0.057      
 eco1-so-1  make signoff, both, e1235d7     see record   see record  see record  0          see record   84,452   ``eco1-signoff-1.rst``
 eco1-so-2  make signoff, both, 5277042     +0.755       0.0         +0.057      0          0            84,454   ``eco1-signoff-2.rst``
 eco1-so-3  make signoff, pass, a508b8f     +0.755       0.0         +0.057      0          0            84,454   ``eco1-signoff-3.rst``
+release-2  release bars of ECO 1, 5beebaf  +0.755       0.0         +0.057      0          0            84,454   ``release-2.rst``
 =========  ==============================  ===========  ==========  ==========  =========  ===========  =======  =================
 
 (1) Only the output bus, timed against the ideal forwarded clock; every
