@@ -103,7 +103,8 @@ images: $(BUILD)/flow/placed.def
 # CI and sign-off
 # ----------------------------------------------------------------------------
 
-CI_STEPS = placed check-floorplan check-constraints scan_shift scan_shift_fault equivalence early
+CI_STEPS = placed check-floorplan check-constraints scan_shift scan_shift_fault conflict_count conflict_count_fault \
+	equivalence early
 
 ci:
 	@start=$$(date +%s); \
@@ -132,7 +133,8 @@ signoff: layout views eco-sources eco-layout eco-frozen eco-views
 	signoff run signoff/rochefort-eco1.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-eco1.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff-eco1.log; \
 	$(MAKE) -k --no-print-directory four_state four_state_fault four_state_final four_state_final_fault \
-		scan_shift_final scan_shift_final_fault check-floorplan em check-views layout-figures || status=1; \
+		scan_shift_final scan_shift_final_fault check-floorplan em check-views layout-figures \
+		conflict_count conflict_count_fault || status=1; \
 	$(MAKE) -k --no-print-directory eco-checks || status=1; \
 	exit $$status
 

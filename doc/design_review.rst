@@ -98,9 +98,9 @@ R16   Synthesis merged the test-mode        medium    The reset selections are c
       reached 5,000 datapath reset pins
       without a synchronizer.
 R17   No run counted a bank conflict, so a  low       The workload reads the bank and       sign-off fault
-      mutant of the conflict counter                  iteration figures after the first     check, workload
-      survived. A bank fault that corrupts            iteration of hop 1 and stops at once
-      the block also stopped the workload             on a miss, naming the figure.
+      mutant of the conflict counter                  iteration figures after the first     check, workload,
+      survived. A bank fault that corrupts            iteration of hop 1 and stops at once  unit testbench
+      the block also stopped the workload             on a miss, naming the figure.         of the probe
       at its error limit in hop 2, before             Deliberate faults fail it there: a
       the bank figures were read.                     bank map without bit 10 on the
                                                       conflict count (2,608), a second

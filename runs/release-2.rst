@@ -29,7 +29,8 @@ The record check passed 23 of 23 items, every main figure within 2% of
 ``runs/signoff.csv``. The frozen table (7 of 7), the lock against the
 released RTL and every other check passed as in eco1-so-3. The figures are
 those of eco1-so-3. The commits after 5beebaf change only the README, the
-review table and the run records.
+review table, the run records and the unit testbench of the conflict counter
+with its make and CI steps, none of which a sign-off configuration reads.
 
 Not run here: the release bars of release 1.0 again (release-1 stands), and
 the kit's extra DRC rules, which eco1-so-3 ran and passed.
