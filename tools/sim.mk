@@ -106,3 +106,32 @@ scan_shift_final_fault: $(FINAL_NETLIST)
 	grep -E "^(chain|[0-9]+ unknown|SCAN)" $(SCAN_DIR)/scan_shift_final_fault.log
 	grep -q "^SCAN FAIL" $(SCAN_DIR)/scan_shift_final_fault.log
 	! grep -q "^SCAN PASS" $(SCAN_DIR)/scan_shift_final_fault.log
+
+# ----------------------------------------------------------------------------
+# Conflict counter of the bank probe, unit testbench
+# ----------------------------------------------------------------------------
+PROBE_DIR ?= $(or $(BUILD),build)/probe
+
+poppy_probe = poppy sim --threads 4 --top conflict_count_tb $(1) tb/probe/conflict_count_tb.sv
+
+.PHONY: conflict_count conflict_count_fault
+
+conflict_count:
+	mkdir -p $(PROBE_DIR)
+	$(call poppy_probe,rtl/fft_probe.v) > $(PROBE_DIR)/conflict_count.log 2>&1 || (tail -20 $(PROBE_DIR)/conflict_count.log; exit 1)
+	grep "^CONFLICT COUNT PASS" $(PROBE_DIR)/conflict_count.log
+
+# $(1): mutant, $(2): sed edit. An edit that changes nothing stops the run.
+define conflict_count_mutant
+	sed "$(2)" rtl/fft_probe.v > $(PROBE_DIR)/fft_probe_$(1).v
+	! cmp -s rtl/fft_probe.v $(PROBE_DIR)/fft_probe_$(1).v
+	! $(call poppy_probe,$(PROBE_DIR)/fft_probe_$(1).v) > $(PROBE_DIR)/conflict_count_$(1).log 2>&1
+	grep "^CONFLICT COUNT FAIL" $(PROBE_DIR)/conflict_count_$(1).log
+endef
+
+# Bit 15 of the increment stuck at 1, the mutant that the sign-off draw leaves,
+# and the count without saturation
+conflict_count_fault:
+	mkdir -p $(PROBE_DIR)
+	$(call conflict_count_mutant,bit15,s/conflicts + 16'd1;/(conflicts + 16'd1) | 16'h8000;/)
+	$(call conflict_count_mutant,wrap,s/conflict_seen \&\& conflicts != 16'hFFFF/conflict_seen/)
