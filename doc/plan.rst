@@ -1121,10 +1121,12 @@ the routed netlist is also proved equal to the patched RTL
 
 Cases that the chip-level runs cannot reach within their time are covered by
 a unit testbench of the patched clip unit and counters (``make
-eco-clip-counts``). It runs both modules with two lanes, their default, so
-the lane that the chip holds once is compared twice over and the counter adds
-two flags a cycle. Each flag and count is checked in every cycle against the
-reference model, 5,624 checks in all, in the cases listed below.
+eco-clip-counts``). It runs once with one lane, as the chip is built, and once
+with two lanes, the modules' default, where the counter adds two flags a
+cycle. Both runs take the same cases from the reference model and check each
+flag and count in every cycle. With one lane every point takes a cycle of its
+own, so points that share a cycle on two lanes follow in consecutive cycles.
+The cases are listed below.
 
 ==================  ==========================================================
 Case                Points and limits
@@ -1141,12 +1143,29 @@ Later passes        The same points with the first-pass flag low, and a later
 Held limits         Limit registers written inside a pass, which the clip
                     unit holds until the pass ends
 Hop end             Flags in the hop end cycle (loaded) and the cycle after
-                    it (new hop), hop ends in two cycles in a row
+                    it (new hop), a hop whose only flags are in its hop end
+                    cycle (one hop a point with one lane), hop ends in two
+                    cycles in a row
+Bubbles             Reads with the valid bit low inside a pass and reads with
+                    it high outside one
 Block               2,048 random points with 256 on a limit, against the
                     model's count of the whole block
 Reset               A datapath reset with flags in flight
 ==================  ==========================================================
 
-Four mutated copies of the RTL must fail it: either compare made non-strict,
-the load taking the running count without the last cycle's flags, and later
-passes counted.
+Each run checks four values a cycle, as the following table gives.
+
+=====  ======  ======
+Lanes  Cycles  Checks
+=====  ======  ======
+1      2,522   10,088
+2      1,406   5,624
+=====  ======  ======
+
+Five mutated copies of the RTL are run at both lane counts. Four lie in logic
+that the one-lane chip contains and must fail the one-lane run: either compare
+made non-strict, the load taking the running count without the last cycle's
+flags, and later passes counted. The fifth adds the first lane's floor flag in
+place of the second lane's, which only a build of two or more lanes contains,
+and must fail at least one run. It passes the one-lane run and fails the
+two-lane run.

@@ -11,7 +11,6 @@ from collections import defaultdict
 
 import numpy as np
 
-LANES = 2
 # A read in cycle k is compared in cycle k + 3 and its flag is seen in k + 4
 FLAG_DELAY = 4
 # Idle cycles before a pass that takes new limits
@@ -69,8 +68,9 @@ class Decisions:
 # ----------------------------------------------------------------------------
 
 class Bench:
-    def __init__(self, decisions):
+    def __init__(self, decisions, lanes):
         self.decisions = decisions
+        self.lanes = lanes
         self.cycles = []
         self.peak = 0
         self.floor = 0
@@ -81,7 +81,7 @@ class Bench:
     def cycle(self, rst=0, active=0, first=0, reads=None):
         self.cycles.append({"rst": rst, "active": active, "first": first, "hop_end": 0,
                             "peak": self.peak, "floor": self.floor,
-                            "reads": list(reads) if reads else [None] * LANES,
+                            "reads": list(reads) if reads else [None] * self.lanes,
                             "label": self.label})
         return len(self.cycles) - 1
 
@@ -116,6 +116,20 @@ class Bench:
         self.intended.append((at, self.label, intended))
         return at
 
+    # Hop ends in the cycles that flag the given reads, and one after the pass
+    def split_hops(self, start, entries, reads):
+        done = 0
+        for read in reads:
+            row = read // self.lanes
+            end = (row + 1) * self.lanes
+            self.end_hop(tally(entries[done:end]), at=start + FLAG_DELAY + row)
+            done = end
+        self.end_hop(tally(entries[done:]))
+
+    def rows(self, reads):
+        reads = list(reads) + [None] * (-len(reads) % self.lanes)
+        return [reads[index:index + self.lanes] for index in range(0, len(reads), self.lanes)]
+
     # Directed points as (point, i, q, decision), one a lane per cycle
     def directed(self, entries):
         reads = []
@@ -126,12 +140,7 @@ class Bench:
                 raise SystemExit("clip_counts: %s point %d (%d, %d) at peak %d floor %d: model %s, intended %s"
                                  % (self.label, point, i, q, self.peak, self.floor, flags, wanted))
             reads.append((point, i, q))
-        return rows_of(reads)
-
-
-def rows_of(reads):
-    reads = list(reads) + [None] * (-len(reads) % LANES)
-    return [reads[index:index + LANES] for index in range(0, len(reads), LANES)]
+        return self.rows(reads)
 
 
 def tally(entries):
@@ -223,8 +232,8 @@ def random_block(decisions, peak):
     return re, im
 
 
-def build(decisions):
-    bench = Bench(decisions)
+def build(decisions, lanes):
+    bench = Bench(decisions, lanes)
 
     # Reset, then a hop without a pass
     bench.reset(3)
@@ -293,13 +302,14 @@ def build(decisions):
 
     # Reads without valid or outside a pass
     bench.label = "bubbles"
-    bench.idle(2, reads=[(600, PEAK, 1), (601, 0, 0)])
+    for row in bench.rows([(600, PEAK, 1), (601, 0, 0)] * 2):
+        bench.cycle(reads=row)
     bench.idle(SETTLE)
     entries = [(920, PEAK, 1, "peak"), (921, 0, 0, "floor")]
     rows = bench.directed(entries)
     # A fourth field of 0 puts the data on the lane with rd_valid low
-    bubble = [(922, PEAK, 1, 0), (923, 0, 0, 0)]
-    bench.clip_pass(rows[:1] + [bubble] * 3 + rows[1:])
+    bubbles = bench.rows([(922, PEAK, 1, 0), (923, 0, 0, 0)] * 3)
+    bench.clip_pass(rows[:1] + bubbles + rows[1:])
     bench.end_hop(tally(entries))
 
     # Limit writes during a pass act from the next pass
@@ -314,36 +324,33 @@ def build(decisions):
     # Hop end against the flags
     bench.label = "hop_boundary"
     bench.limits(PEAK, FLOOR)
-    peak, floor, none = (PEAK, 1), (0, 0), (FLOOR, 0)
-    pattern = [(peak, floor), (none, peak), (peak, peak), (floor, peak), (floor, none), (peak, floor)]
-    rows = [[(1000 + 2 * index + lane,) + pattern[index][lane] for lane in range(LANES)]
-            for index in range(len(pattern))]
-    start = bench.clip_pass(rows)
-    bench.end_hop((4, 1), at=start + FLAG_DELAY + 2)
-    bench.end_hop((2, 3))
+    peak, floor, none = (PEAK, 1, "peak"), (0, 0, "floor"), (FLOOR, 0, None)
+    pattern = [peak, floor, none, peak, peak, peak, floor, peak, floor, none, peak, floor]
+    entries = [(1000 + index,) + value for index, value in enumerate(pattern)]
+    start = bench.clip_pass(bench.directed(entries))
+    bench.split_hops(start, entries, [5])
 
+    # Each hop holds only the flags of its hop end cycle. One lane takes a hop for each point.
     bench.label = "hop_end_alone"
-    rows = [[None, None], [(1100,) + peak, (1101,) + floor]]
-    start = bench.clip_pass(rows)
-    bench.end_hop((1, 1), at=start + FLAG_DELAY + 1)
+    for row in bench.rows([(1100,) + peak, (1101,) + floor]):
+        entries = [read for read in row if read]
+        start = bench.clip_pass([[None] * lanes] + bench.directed(entries))
+        bench.end_hop(tally(entries), at=start + FLAG_DELAY + 1)
     bench.end_hop((0, 0))
 
     bench.label = "hop_end_twice"
-    pattern = [(peak, floor), (floor, none), (none, peak)]
-    rows = [[(1200 + 2 * index + lane,) + pattern[index][lane] for lane in range(LANES)]
-            for index in range(len(pattern))]
-    start = bench.clip_pass(rows)
-    bench.end_hop((1, 1), at=start + FLAG_DELAY)
-    bench.end_hop((0, 1), at=start + FLAG_DELAY + 1)
-    bench.end_hop((1, 0))
+    pattern = [peak, floor, floor, none, none, peak]
+    entries = [(1200 + index,) + value for index, value in enumerate(pattern)]
+    start = bench.clip_pass(bench.directed(entries))
+    bench.split_hops(start, entries, [1, 2])
 
-    # A whole block, half on each lane
+    # A whole block, a share on each lane
     bench.label = "block"
     bench.limits(PEAK, FLOOR)
     re, im = random_block(decisions, PEAK)
-    half = decisions.points // LANES
-    rows = [[(point + lane * half, int(re[point + lane * half]), int(im[point + lane * half]))
-             for lane in range(LANES)] for point in range(half)]
+    share = decisions.points // lanes
+    rows = [[(point + lane * share, int(re[point + lane * share]), int(im[point + lane * share]))
+             for lane in range(lanes)] for point in range(share)]
     bench.clip_pass(rows)
     at = bench.end_hop()
     bench.block_counts[at] = decisions.block(re, im, PEAK, FLOOR)
@@ -371,7 +378,8 @@ def build(decisions):
 # ----------------------------------------------------------------------------
 
 def expect(bench):
-    pending = defaultdict(lambda: [[0] * LANES, [0] * LANES])
+    lanes = bench.lanes
+    pending = defaultdict(lambda: [[0] * lanes, [0] * lanes])
     running = [0, 0]
     loaded = [0, 0]
     held = (0, 0)
@@ -381,7 +389,7 @@ def expect(bench):
     loads = {}
 
     for index, cycle in enumerate(bench.cycles):
-        flags = pending.pop(index, [[0] * LANES, [0] * LANES])
+        flags = pending.pop(index, [[0] * lanes, [0] * lanes])
         cycle["expect"] = (flags, tuple(loaded))
 
         limits = (cycle["peak"], cycle["floor"])
@@ -442,7 +450,7 @@ def expect(bench):
 
 def write_vectors(path, bench):
     with open(path, "w", newline="\n") as handle:
-        handle.write("%d %d\n" % (LANES, len(bench.cycles)))
+        handle.write("%d %d\n" % (bench.lanes, len(bench.cycles)))
         for cycle in bench.cycles:
             fields = [cycle["rst"], cycle["active"], cycle["first"], cycle["hop_end"],
                       cycle["peak"], cycle["floor"]]
@@ -461,6 +469,7 @@ def write_vectors(path, bench):
 def main():
     parser = argparse.ArgumentParser(description="Write the clip count vectors.")
     parser.add_argument("--model", required=True, help="patched cfr_model.py")
+    parser.add_argument("--lanes", type=int, required=True, help="clip lanes of the testbench")
     parser.add_argument("--out", required=True, help="output folder")
     arguments = parser.parse_args()
 
@@ -468,15 +477,19 @@ def main():
     decisions = Decisions(model)
     if decisions.region != 1056:
         raise SystemExit("clip_counts: clip region of %d points" % decisions.region)
+    if arguments.lanes < 1 or decisions.points % arguments.lanes:
+        raise SystemExit("clip_counts: %d lanes do not share a block of %d points"
+                         % (arguments.lanes, decisions.points))
 
-    bench = build(decisions)
+    bench = build(decisions, arguments.lanes)
     hops = expect(bench)
 
     os.makedirs(arguments.out, exist_ok=True)
     write_vectors(os.path.join(arguments.out, "vectors.txt"), bench)
 
     flags = sum(any(any(lane) for lane in cycle["expect"][0]) for cycle in bench.cycles)
-    print("clip_counts: %d cycles, %d with flags, %d hop ends" % (len(bench.cycles), flags, len(hops)))
+    print("clip_counts: lanes %d, %d cycles, %d with flags, %d hop ends"
+          % (bench.lanes, len(bench.cycles), flags, len(hops)))
     print("%-18s %6s %6s %6s" % ("case", "cycle", "peak", "floor"))
     for at, label, (peak, floor) in hops:
         print("%-18s %6d %6d %6d" % (label, at, peak, floor))

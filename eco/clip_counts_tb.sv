@@ -4,9 +4,10 @@
 
 `timescale 1ns/1ps
 
-module clip_counts_tb;
+module clip_counts_tb #(
+  parameter int LANES = 1
+);
 
-  localparam int LANES        = 2;
   localparam int REPORT_LIMIT = 20;
 
   // ==========================================================================
@@ -159,10 +160,10 @@ module clip_counts_tb;
     end
 
     if (checks == 0 || errors != 0) begin
-      $display("CLIP COUNTS FAIL %0d of %0d", errors, checks);
+      $display("CLIP COUNTS FAIL %0d of %0d, LANES %0d", errors, checks, LANES);
       $fatal(1, "clip_counts_tb: %0d mismatches", errors);
     end
-    $display("CLIP COUNTS PASS %0d checks", checks);
+    $display("CLIP COUNTS PASS %0d checks, LANES %0d", checks, LANES);
     $finish;
   end
 
