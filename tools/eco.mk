@@ -110,42 +110,72 @@ CLIP_COUNTS         = $(ECO_BUILD)/clip_counts
 CLIP_COUNTS_SOURCES = clip_unit.v clip_lane.v clip_rsqrt_rom.v clip_taper_rom.v ctl_counters.v lib_clock_gate.v
 CLIP_COUNTS_KIT     = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                       $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+CLIP_COUNTS_LANES   = 1 2
+CLIP_COUNTS_VECTORS = $(foreach lanes,$(CLIP_COUNTS_LANES),$(CLIP_COUNTS)/lanes$(lanes)/vectors.txt)
 
-# $(1): folder of the RTL
-clip_counts_sim = poppy sim --threads 4 --top clip_counts_tb $(CLIP_COUNTS_KIT) \
+# $(1): folder of the RTL, $(2): lane count
+clip_counts_sim = poppy sim --threads 4 --top clip_counts_tb -G LANES=$(2) $(CLIP_COUNTS_KIT) \
                   $(addprefix $(1)/,$(CLIP_COUNTS_SOURCES)) eco/clip_counts_tb.sv \
-                  +vectors=$(CLIP_COUNTS)/vectors.txt
+                  +vectors=$(CLIP_COUNTS)/lanes$(2)/vectors.txt
 
 .PHONY: eco-clip-counts eco-clip-counts-fault
 
-$(CLIP_COUNTS)/vectors.txt: eco/clip_counts.py $(ECO_BUILD)/model.done
-	mkdir -p $(CLIP_COUNTS)
+$(CLIP_COUNTS_VECTORS): $(CLIP_COUNTS)/lanes%/vectors.txt: eco/clip_counts.py $(ECO_BUILD)/model.done
+	mkdir -p $(@D)
 	rm -f $@
-	python3 eco/clip_counts.py --model $(ECO_BUILD)/model/cfr_model.py --out $(CLIP_COUNTS) \
-		> $(CLIP_COUNTS)/vectors.log 2>&1 || (cat $(CLIP_COUNTS)/vectors.log; exit 1)
-	@head -1 $(CLIP_COUNTS)/vectors.log
+	python3 eco/clip_counts.py --model $(ECO_BUILD)/model/cfr_model.py --lanes $* --out $(@D) \
+		> $(@D)/vectors.log 2>&1 || (cat $(@D)/vectors.log; exit 1)
+	@head -1 $(@D)/vectors.log
 
-eco-clip-counts: $(ECO_BUILD)/rtl.done $(CLIP_COUNTS)/vectors.txt
-	$(call clip_counts_sim,$(ECO_BUILD)/rtl) > $(CLIP_COUNTS)/sim.log 2>&1 || (tail -20 $(CLIP_COUNTS)/sim.log; exit 1)
-	grep -q "^CLIP COUNTS PASS" $(CLIP_COUNTS)/sim.log
-	@grep "^CLIP COUNTS" $(CLIP_COUNTS)/sim.log
+# $(1): lane count
+define clip_counts_run
+	$(call clip_counts_sim,$(ECO_BUILD)/rtl,$(1)) > $(CLIP_COUNTS)/lanes$(1)/sim.log 2>&1 \
+		|| (tail -20 $(CLIP_COUNTS)/lanes$(1)/sim.log; exit 1)
+	grep -q "^CLIP COUNTS PASS" $(CLIP_COUNTS)/lanes$(1)/sim.log
+	@grep "^CLIP COUNTS" $(CLIP_COUNTS)/lanes$(1)/sim.log
+endef
 
-# $(1): mutant, $(2): file, $(3): sed edit. A copy that the edit leaves
-# unchanged stops the run, so a stale pattern cannot pass as a caught fault.
+eco-clip-counts: $(ECO_BUILD)/rtl.done $(CLIP_COUNTS_VECTORS)
+	$(call clip_counts_run,1)
+	$(call clip_counts_run,2)
+
+# $(1): mutant, $(2): file, $(3): sed edit, $(4): lane count whose run must
+# fail, or none if either may catch it. Both lane counts run on each copy. A
+# copy that the edit leaves unchanged, or a run that ends without a result,
+# stops the target, so neither can pass as a caught fault.
 define clip_counts_fault
 	rm -rf $(CLIP_COUNTS)/fault/$(1)
 	mkdir -p $(CLIP_COUNTS)/fault/$(1)
 	cp $(addprefix $(ECO_BUILD)/rtl/,$(CLIP_COUNTS_SOURCES)) $(CLIP_COUNTS)/fault/$(1)
 	sed -i '$(3)' $(CLIP_COUNTS)/fault/$(1)/$(2)
 	! cmp -s $(ECO_BUILD)/rtl/$(2) $(CLIP_COUNTS)/fault/$(1)/$(2)
-	if $(call clip_counts_sim,$(CLIP_COUNTS)/fault/$(1)) > $(CLIP_COUNTS)/fault/$(1).log 2>&1; then \
-		tail -20 $(CLIP_COUNTS)/fault/$(1).log; exit 1; fi
-	@grep "^CLIP COUNTS FAIL" $(CLIP_COUNTS)/fault/$(1).log || (tail -20 $(CLIP_COUNTS)/fault/$(1).log; exit 1)
+	@caught=no; \
+	for lanes in $(CLIP_COUNTS_LANES); do \
+		log=$(CLIP_COUNTS)/fault/$(1)/lanes$$lanes.log; \
+		$(call clip_counts_sim,$(CLIP_COUNTS)/fault/$(1),$$lanes) > $$log 2>&1; \
+		status=$$?; \
+		result=$$(grep "^CLIP COUNTS" $$log); \
+		echo "$(1): $${result:-no result, exit $$status}"; \
+		case "$$status $$result" in \
+		"0 CLIP COUNTS PASS"*) \
+			if [ $$lanes = "$(4)" ]; then echo "$(1): the run with LANES $$lanes must fail"; exit 1; fi ;; \
+		[1-9]*" CLIP COUNTS FAIL"*) \
+			caught=yes ;; \
+		*) \
+			tail -20 $$log; exit 1 ;; \
+		esac; \
+	done; \
+	if [ $$caught = no ]; then echo "$(1): no run fails"; exit 1; fi
 endef
 
-# Non-strict compares, a load without the last cycle's flags, and later passes counted
-eco-clip-counts-fault: $(ECO_BUILD)/rtl.done $(CLIP_COUNTS)/vectors.txt
-	$(call clip_counts_fault,peak_equal,clip_lane.v,s/\(above_peak *= magnitude_2\) >/\1 >=/)
-	$(call clip_counts_fault,floor_equal,clip_lane.v,s/\(below_floor *= magnitude_2\) </\1 <=/)
-	$(call clip_counts_fault,load_early,ctl_counters.v,s/\(_points *<= \)\(peak\|floor\)_next/\1\2_running/)
-	$(call clip_counts_fault,any_pass,clip_lane.v,s/valid_2 & first_2 & /valid_2 \& /)
+# Non-strict compares, a load without the last cycle's flags and later passes
+# counted lie in the lane and counter logic that the one-lane chip contains,
+# so the one-lane run must catch each. second_floor counts lane 0's floor flag
+# in place of lane 1's. That adder input exists only with two or more lanes,
+# and the one-lane copy is unchanged in effect.
+eco-clip-counts-fault: $(ECO_BUILD)/rtl.done $(CLIP_COUNTS_VECTORS)
+	$(call clip_counts_fault,peak_equal,clip_lane.v,s/\(above_peak *= magnitude_2\) >/\1 >=/,1)
+	$(call clip_counts_fault,floor_equal,clip_lane.v,s/\(below_floor *= magnitude_2\) </\1 <=/,1)
+	$(call clip_counts_fault,load_early,ctl_counters.v,s/\(_points *<= \)\(peak\|floor\)_next/\1\2_running/,1)
+	$(call clip_counts_fault,any_pass,clip_lane.v,s/valid_2 & first_2 & /valid_2 \& /,1)
+	$(call clip_counts_fault,second_floor,ctl_counters.v,s/floor_hits\[lane\]/floor_hits[0]/,none)
