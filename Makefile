@@ -11,6 +11,8 @@ include tools/sim.mk
 include scripts/views/views.mk
 include eco/eco.mk
 include tools/eco.mk
+include tools/compact.mk
+include flow/compact/compact.mk
 
 .PHONY: synth floorplan placed cts routed layout layout-reports timing ci signoff check-floorplan check-constraints early images equivalence
 
@@ -104,7 +106,8 @@ images: $(BUILD)/flow/placed.def
 # ----------------------------------------------------------------------------
 
 CI_STEPS = placed check-floorplan check-constraints scan_shift scan_shift_fault conflict_count conflict_count_fault \
-	equivalence early
+	equivalence early compact-placed compact-check-floorplan compact-check-constraints compact-equivalence \
+	compact-early
 
 ci:
 	@start=$$(date +%s); \
@@ -123,10 +126,21 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# The release and ECO 1 are signed off one after the other, because two
-# whole runs side by side outgrow 47 GB of memory, and the project's own
-# scripts follow
-signoff: layout views eco-sources eco-layout eco-frozen eco-views
+# Release 1.0 and ECO 1 are signed off one after the other, and the compact
+# derivative beside them from its own layout on. The patched sources and
+# their synthesis, which both sides read, come first.
+signoff:
+	$(MAKE) --no-print-directory eco-sources eco-synth
+	status=0; \
+	$(MAKE) --no-print-directory compact-signoff > $(BUILD)/make-compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory release-signoff RELEASE_ONLY=1 || status=1; \
+	wait $$compact || status=1; \
+	cat $(BUILD)/make-compact.log; \
+	exit $$status
+
+.PHONY: release-signoff
+
+release-signoff: layout views eco-sources eco-layout eco-frozen eco-views
 	status=0; \
 	signoff run signoff/rochefort.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-release.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff-release.log; \

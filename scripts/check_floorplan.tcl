@@ -28,6 +28,23 @@ proc um {value} {
 }
 
 # ----------------------------------------------------------------------------
+# Flow settings
+# ----------------------------------------------------------------------------
+
+# FLOORPLAN_CONFIG names one settings file or several, and a later file's
+# setting replaces an earlier one's
+array set setting {}
+foreach file $::env(FLOORPLAN_CONFIG) {
+    set config [open $file]
+    foreach line [split [read $config] "\n"] {
+        if {[regexp {^export\s+(\w+)\s*\??=\s*(\S+)} $line -> name value]} {
+            set setting($name) $value
+        }
+    }
+    close $config
+}
+
+# ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
 
@@ -50,10 +67,14 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $macro_area) / ($core_area - $keepout * $keepout)}]
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f x %.0f um)" \
     [expr {100 * $utilization}] $cell_area $macro_area [um [$core dx]] [um [$core dy]]]
-# The 53% target holds for the design as first placed. A routed layout
-# also carries the clock tree and repair cells, so its figure is only shown.
-if {$stage eq "placed" && abs($utilization - 0.53) > 0.02} {
-    fail [format "utilization %.1f%% is not 53%% within 2 points" [expr {100 * $utilization}]]
+# The target (53% unless the settings give START_UTILIZATION) holds for
+# the design as first placed. A routed layout also carries the clock tree
+# and repair cells, so its figure is only shown.
+set target_utilization 0.53
+if {[info exists setting(START_UTILIZATION)]} { set target_utilization $setting(START_UTILIZATION) }
+if {$stage eq "placed" && abs($utilization - $target_utilization) > 0.02} {
+    fail [format "utilization %.1f%% is not %.1f%% within 2 points" [expr {100 * $utilization}] \
+        [expr {100 * $target_utilization}]]
 }
 if {abs([$core dx] - [$core dy]) > 4 * $dbu} {
     fail "the core is not square"
@@ -285,11 +306,10 @@ if {[info exists gap_middle]} {
 # Routing layers
 # ----------------------------------------------------------------------------
 
-set config [open $::env(FLOORPLAN_CONFIG)]
-set settings [read $config]
-close $config
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
-    if {![regexp "export $name\\s*\\??=\\s*(\\S+)" $settings -> layer($name)]} {
+    if {[info exists setting($name)]} {
+        set layer($name) $setting($name)
+    } else {
         fail "the flow sets no $name"
         set layer($name) ""
     }
@@ -400,6 +420,93 @@ if {$chained != [llength $scan_flops]} {
 }
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     fail "the chains differ in length: $lengths"
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# With FLOORPLAN_SPARES=1 every cluster holds its full set of kinds, fixed,
+# outside every halo and the keep-out, with each gate input and each flop's
+# data input on a spare tie cell and no gate output read. Without it the
+# layout must hold no spare cell.
+set spare_roles {inv_0 inv_1 nand_0 nand_1 nor_0 nor_1 aoi mux xor buf flop}
+set expect_spares [expr {[info exists ::env(FLOORPLAN_SPARES)] && $::env(FLOORPLAN_SPARES)}]
+set halo 20.0
+if {[info exists setting(MACRO_PLACE_HALO)]} { set halo [lindex $setting(MACRO_PLACE_HALO) 0] }
+
+set logic_count 0
+set spare_count 0
+array set cluster_roles {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> cluster role]} {
+        if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} { incr logic_count }
+        continue
+    }
+    if {!$expect_spares} {
+        fail "[$inst getName] is a spare cell, and this layout has none in its plan"
+        continue
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        fail "[$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+        if {![[$other getMaster] isBlock]} continue
+        set macro_box [$other getBBox]
+        set reach [expr {round($halo * $dbu)}]
+        if {[$box xMin] < [$macro_box xMax] + $reach && [$box xMax] > [$macro_box xMin] - $reach
+            && [$box yMin] < [$macro_box yMax] + $reach && [$box yMax] > [$macro_box yMin] - $reach} {
+            fail "[$inst getName] lies in the halo of [$other getName]"
+        }
+    }
+    if {[string match tie_* $role]} continue
+    incr spare_count
+    lappend cluster_roles($cluster) $role
+
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set pin [$mterm getName]
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$role eq "flop" || $net eq "NULL"} continue
+            foreach load [$net getITerms] {
+                if {$load ne $iterm} {
+                    fail "[$inst getName]/$pin drives [[$load getInst] getName]/[[$load getMTerm] getName]"
+                }
+            }
+            continue
+        }
+        if {$role eq "flop" && $pin ne "D"} {
+            if {$net eq "NULL"} { fail "[$inst getName]/$pin is open" }
+            continue
+        }
+        set tied 0
+        if {$net ne "NULL"} {
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [string match spare_*_tie_* [[$driver getInst] getName]]
+                    && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+        }
+        if {!$tied} { fail "[$inst getName]/$pin is not on a spare tie cell" }
+    }
+}
+if {$expect_spares} {
+    foreach cluster [lsort [array names cluster_roles]] {
+        if {[lsort $cluster_roles($cluster)] ne [lsort $spare_roles]} {
+            fail "spare cluster $cluster holds \{[lsort $cluster_roles($cluster)]\}"
+        }
+    }
+    set share [expr {$logic_count ? 100.0 * $spare_count / $logic_count : 0.0}]
+    puts [format "spare cells: %d in %d clusters, %.2f%% of %d logic cells" \
+        $spare_count [array size cluster_roles] $share $logic_count]
+    if {$share < 0.8 || $share > 1.2} {
+        fail [format "spare cells are %.2f%% of the logic cells, the plan has about 1%%" $share]
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -3,7 +3,8 @@
 # floorplan_fault.py : a DEF copy with one scan or keep-out fault
 # ============================================================================
 """Copy a DEF with one fault: "cut" takes one flop's SCD off its net,
-"keepout" moves one flop 50 um into the south-west keep-out."""
+"keepout" moves one flop 50 um into the south-west keep-out, "spare"
+moves one flop's D onto the output of a spare NAND gate."""
 import re
 import sys
 
@@ -50,6 +51,23 @@ elif mode == "cut":
         elif in_nets and pin in line:
             lines[number] = line.replace(pin, "")
             changed += 1
+elif mode == "spare":
+    pin = f"( {chosen} D )"
+    in_nets = False
+    for number, line in enumerate(lines):
+        if line.startswith("NETS"):
+            in_nets = True
+            nets_line = number
+        elif line.startswith("END NETS"):
+            in_nets = False
+            end_line = number
+        elif in_nets and pin in line:
+            lines[number] = line.replace(pin, "")
+            changed += 1
+    if changed == 1:
+        count = int(lines[nets_line].split()[1])
+        lines[nets_line] = f"NETS {count + 1} ;\n"
+        lines.insert(end_line, f"    - spare_fault_net ( spare_00_nand_0 Y ) {pin} + USE SIGNAL ;\n")
 else:
     sys.exit(f"unknown mode {mode}")
 
