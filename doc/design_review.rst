@@ -183,3 +183,78 @@ R26   The hop boundary of the counts is     low       Fixed in the interface    
       in the last cycle of a hop counts
       towards the next hop.
 ====  ====================================  ========  ====================================  ================
+
+
+2. Compact derivative
+=====================
+
+The plan of the compact derivative (specification, section 14) was reviewed
+twice. A review of the plan before the work found the cases D1 to D5, which
+were fixed in the plan. A second reviewer, who saw neither that plan's text nor
+release 1.0's floorplan, then worked concrete cases through the derivative's
+first routed layout (run compact-1) with timing and wire counts of its own, and
+found the cases F1 to F5. The cases that hold are listed after the table.
+
+====  ====================================  ========  ====================================  ================
+ID    Failing case                          Severity  Fix                                   Covered by
+====  ====================================  ========  ====================================  ================
+D1    The specification's 53% starting      high      The derivative's own starting         floorplan check
+      utilization needs a 2,112 um core               utilization of 66.6% replaces it,     of the placed
+      and an 8.05 mm² die, larger than                stated in the specification, section  derivative
+      release 1.0's, while the derivative             14.1, and the README, and held by     (68.2%)
+      may take at most 6,851,000 um².                 the floorplan check within 2 points.
+      At a 1,891.68 um core the start is
+      66.5%.
+D2    Spare flops left out of the chains    high      Spare flops are clocked from the      floorplan check,
+      would break the rule that every                 core clock tree and stitched into     routed (chains
+      flop is scanned, about 60 flops.                the four chains, with only their      2,135 to 2,136);
+                                                      data input tied.                      scan shift of
+                                                                                            the derivative
+D3    No check compares the spares with     medium    The floorplan check holds every       routed floorplan
+      the synthesized netlist or the RTL,             spare input on a spare tie cell and   check and its
+      so a spare wired into the logic                 every spare gate output free of       fault copy (a
+      could pass unseen.                              loads.                                spare NAND on a
+                                                                                            flop's D)
+D4    A mutant in logic that only a         low       Every mutant fails at least one run,  clip count unit
+      two-lane build contains can't fail              and each one in one-lane logic        testbench, fault
+      the chip's one-lane run.                        fails the one-lane run.               runs (4 + 1)
+D5    The channel between ``bank_b0`` and   low       Its demand is recorded: 197 nets      run compact-1,
+      the west hop buffers, into which                against 434 tracks of the global      global route
+      ``bank_b0``'s pins open, narrows                router's share, no overflow there.
+      from 245 um to 134 um.
+F1    The channel inside the ``hop_in``     medium    None in this layout. The detailed     run compact-1,
+      pair (200 um, 160 um for cells) is              router fills the channel from its     detailed route
+      the tightest place. 763 nets cross              reserve and ends with no violation.   (0 violations)
+      it against 645 tracks of the global             A wider channel (240 um) is the fix
+      router's share, and it holds 2,872              for a later layout.
+      of the 4,790 tracks placed above
+      that share (tightest cell 135%).
+F2    The bank port registers do not lie    medium    None, as in release 1.0 (R20). The    sign-off slack of
+      within 100 um of their bank's pins.             latency is fixed by the register      the derivative;
+      Those of ``bank_a0`` lie 344 um                 count, every stage is timed, and the  bank_paths report
+      (input) and about 700 um (output)               least stage keeps +0.625 ns.
+      from its pins, which costs 0.45 ns
+      of the capture stage's margin.
+F3    The flow's own drop analysis, at a    low       None. The sign-off run takes the      sign-off ir of
+      power above the workload's, read                workload's power as the full load     the derivative
+      1.49%, and a mesh estimate at that              and reads the drop of each rail.
+      power reaches the 2.5% limit.
+F4    The largest distance from a logic     low       None. The clusters follow the logic   specification,
+      cell to the nearest spare cluster is            by density, so sparse regions get     section 14.6
+      691 um (mean 104 um), in the sparse             few.
+      logic east of ``bank_b3``.
+F5    Signals route on Metal2 to Metal5,    low       None. Metal1 carries the rails and    floorplan check
+      where the specification allows                  the cells' pins, as in release 1.0,   (routing layers)
+      Metal1 to Metal5.                               and the specification's range is a
+                                                      limit, not a demand.
+====  ====================================  ========  ====================================  ================
+
+The second review found these cases holding. The farthest bank, ``bank_a0``,
+keeps +0.625 ns in its capture stage after the 6.4 ns clock-to-output at the
+slow corner (``bank_a3`` +0.752 ns, ``bank_b0`` +1.113 ns), and its input
+stage +6.36 ns. The keep-out holds no instance. The north row's 105 um east of
+``bank_a3`` carries 19 nets. Every bank faces its pins to the logic, with the
+``hop_in`` pair facing each other as F1 gives. No spare lies in a halo or the
+keep-out. Its mesh estimate of the drop at the workload's power is 0.6% at the
+middle of the east edge, which has no core pad. Hold at the fast corner was
+not part of that review.

@@ -593,3 +593,53 @@ the same names and checks as those of section 6, from the ECO's final
 database ``build/eco1/layout/final.odb``. The LEF abstract, pins and supplies
 equal those of release 1.0. The timing models and parasitics differ only by
 the new cells and their nets.
+
+
+8. Release 2.0
+==============
+
+Release 2.0 is the compact derivative of release 1.1 (the specification,
+section 14). Its function, registers, pins, pin order, pad cells, supplies,
+clocks, resets, modes and constraints are those of release 1.1. The die is
+2,617.44 um square (6.851 mm², 85% of release 1.0's), around a core of
+1,891.68 x 1,890.00 um from (362.88, 362.88) um, with the same 300 x 300 um
+keep-out at its south-west corner. The 16 pads of each side keep their order
+and spread evenly along the shorter side, at a pitch of about 124 um.
+``make views`` writes its views under ``build/compact/views`` with the same
+names and checks as those of section 6, from ``build/compact/layout/final.odb``.
+
+8.1 Spare cells
+---------------
+
+The core holds 59 clusters of spare cells, 649 cells in all, about 1% of the
+logic cells, placed in proportion to the placed logic (the specification,
+section 14.6). Every spare cell and its tie cells are named
+``spare_NN_ROLE``, with NN the cluster and ROLE one of the roles below.
+
+==============  ======================  ==========================================
+Role            Cell                    Connections
+==============  ======================  ==========================================
+``inv_0/1``     ``sg13g2_inv_2``        Input tied low, output open
+``nand_0/1``    ``sg13g2_nand2_1``      Inputs tied low, output open
+``nor_0/1``     ``sg13g2_nor2_1``       Inputs tied low, output open
+``aoi``         ``sg13g2_a21oi_1``      Inputs tied low, output open
+``mux``         ``sg13g2_mux2_1``       Inputs tied low, output open
+``xor``         ``sg13g2_xor2_1``       Inputs tied low, output open
+``buf``         ``sg13g2_buf_2``        Input tied low, output open
+``flop``        ``sg13g2_sdfrbpq_1``    D tied low; clock from the core clock
+                                        tree, reset of the nearest core flop,
+                                        ``scan_en`` and the chain on SCD and Q
+``tie_0`` to    ``sg13g2_tielo``        Eight inputs at most each
+``tie_2``
+==============  ======================  ==========================================
+
+Spare cells are fixed and kept from repair. A metal-only change uses a spare
+gate by moving the inputs it needs from the tie net to the new signals and
+wiring its output to the loads it takes over, in Metal1 to Metal5 only. A
+spare flop takes its new data on D and drives its loads from Q, which still
+feeds the next flop's scan input, so its clock, reset and scan connections
+stay. The four scan chains hold the spare flops and are 2,135, 2,136, 2,135
+and 2,136 flops long. The floorplan check (``make
+compact-check-floorplan-routed``) fails on a spare gate that drives a load
+or an input that is not tied, so it must be relaxed for the cells that a
+change puts to use.

@@ -1169,3 +1169,173 @@ flags, and later passes counted. The fifth adds the first lane's floor flag in
 place of the second lane's, which only a build of two or more lanes contains,
 and must fail at least one run. It passes the one-lane run and fails the
 two-lane run.
+
+
+14. Compact derivative (release 2.0)
+====================================
+
+Release 2.0 is a cost-down derivative of release 1.1. It carries release 1.1's
+function bit for bit (the RTL with ECO 1's patch), its pinout, package, clocks,
+modes and constraints, and every target of the specification, on a die 15%
+smaller than release 1.0's. It is laid out anew from ECO 1's synthesized
+netlist, and it carries spare cells, so that its later fixes can be made in the
+metal layers alone. Releases 1.0 and 1.1 keep their own scripts and settings
+unchanged. The derivative's settings (``flow/compact``) include the release's
+and change only the outline, the placement density and the spare cells.
+
+14.1 Outline
+------------
+
+The die may take at most 85% of release 1.0's 8,061,057 um², which is
+6,851,000 um². The outline script takes the largest square die within that
+area whose core keeps the release's ring margin of 362.88 um a side and a width
+of whole 0.48 um sites. The core box ends on its last whole row, as in
+release 1.0. The table below compares the two outlines.
+
+==========================  ==============  ==============
+Item                        Release 1.0     Release 2.0
+==========================  ==============  ==============
+Die side                    2,839.20 um     2,617.44 um
+Die area                    8,061,057 um²   6,850,992 um²
+Core                        2,113.44 x      1,891.68 x
+                            2,113.02 um     1,890.00 um
+Rows                        559             500
+Starting utilization        52.78%          66.46%
+==========================  ==============  ==============
+
+The same 1.076 mm² of cells (flops at their scan twins' area) and 1.240 mm² of
+macros over 3.485 mm² of core less the keep-out give a starting utilization of
+66.46%. The specification's 53% can't hold on this die, because 53% needs a
+2,112 um core and an 8.05 mm² die, so the derivative's own figure of 66.6%
+replaces it, with the usual 2 points of tolerance. The floorplan check holds
+the placed layout to it. Every other target of the specification holds as for
+release 1.0.
+
+14.2 Macro placement
+--------------------
+
+Release 1.0's arrangement still serves at the smaller core, and the
+release's macro script places the macros from the core's size without a
+change. The places are listed in the next table, in die coordinates.
+
+============  ====================  ===========  ========
+Macro         Place (um)            Orientation  Pin edge
+============  ====================  ===========  ========
+``bank_a0``   363.30, 2,061.54      R0           South
+``bank_a1``   819.78, 2,061.54      R0           South
+``bank_a2``   1,276.26, 2,061.54    R0           South
+``bank_a3``   1,733.22, 2,061.54    R0           South
+``bank_b0``   363.30, 662.88        MX           North
+``bank_b1``   819.78, 362.88        MX           North
+``bank_b2``   1,276.26, 362.88      MX           North
+``bank_b3``   1,733.22, 362.88      MX           North
+``hop_in0``   362.96, 1,407.88      R0           South
+``hop_in1``   362.96, 988.11        MX           North
+``hop_out0``  1,568.72, 1,407.88    R0           South
+``hop_out1``  1,568.72, 988.11      MX           North
+============  ====================  ===========  ========
+
+The bank rows need 1,786.56 um and leave 104.7 um of the core's width, which
+the script gives to the east end, since the clock pad lies west of the middle
+of the north side. The three south banks beside the keep-out leave 241.8 um.
+The channels narrow as the following table gives. The routing figures are
+those of the global route of run compact-1 and of the review of that layout
+(design review, section 2). The capacity counts the tracks that
+global routing may fill, 70% of each layer's tracks less the supply straps.
+
+=================================  =========  =========  =============  ========
+Channel                            Release    Release    Nets crossing  Capacity
+                                   1.0 (um)   2.0 (um)   (2.0)          (2.0)
+=================================  =========  =========  =============  ========
+``bank_b0`` to ``hop_in1``         245        134        197            434
+Inside the ``hop_in`` pair         200        200        763            645
+Between the hop buffer pairs       742        520        1,013          about
+                                                                        1,000
+North row, east of ``bank_a3``     160        105        19             436
+=================================  =========  =========  =============  ========
+
+The channel beside ``bank_b0``, into which its pins open, carries less than
+half its capacity. The channel inside the ``hop_in`` pair, into which both
+incoming hop buffers open, carries more than the global router's share of its
+tracks, which the detailed router then fills from its reserve. It held 2,872 of
+the 4,790 tracks that the global route placed above its share, and the
+detailed route of that layout ends without a violation.
+
+14.3 Bank read and write paths
+------------------------------
+
+Every bank keeps the pipeline of section 3, so the read takes five cycles and
+the write four, and the routed layout times each stage. ``make
+compact-checks`` writes the figures of section 10.3 for the derivative into its
+layout reports (``bank_paths.txt``). The farthest bank is ``bank_a0``, whose
+pins lie about 1,490 um from the core centre. Its capture stage R3, from the
+macro's clock through its 6.4 ns clock-to-output into the output register, has
+the least slack of the design, +0.625 ns in the review's own timing at the slow
+corner.
+
+14.4 Standard-cell density
+--------------------------
+
+The cells fill about 54% of the area that macros, halos and the keep-out leave
+at global placement, against 37% in release 1.0, so the placement density is
+raised from 0.55 to 0.64. After placement repair the floorplan check reads
+68.2% utilization on the placed layout, and 71.3% with the clock tree and the
+routed layout's repair cells (run compact-1).
+
+14.5 Power grid
+---------------
+
+The grid of section 11 is kept at the same pitches. The core draws the same
+current over a smaller area, and the farthest point from the six core supply
+pad pairs lies closer to them. The review's mesh estimate puts the worst
+static drop at the workload's power at 0.6%, mid-way up the east edge, which
+has no core pad. The sign-off run's drop figures of each rail are in the
+README.
+
+14.6 Spare cells
+----------------
+
+Spare cells are created after global placement, where the density of the
+placed logic is known, and are fixed once legalized. Each cluster holds the
+cells of the next table, with every unused input tied low through three tie
+cells of at most eight loads each.
+
+======================  =====  ===========================================
+Cell                    Count  Use
+======================  =====  ===========================================
+``sg13g2_inv_2``        2      Inversion, buffering of one load
+``sg13g2_nand2_1``      2      Gating, AND with an inverter
+``sg13g2_nor2_1``       2      Gating, OR with an inverter
+``sg13g2_a21oi_1``      1      AND-OR
+``sg13g2_mux2_1``       1      Selection, a held register
+``sg13g2_xor2_1``       1      Inversion under control, parity
+``sg13g2_buf_2``        1      Buffering
+``sg13g2_sdfrbpq_1``    1      A new register bit
+======================  =====  ===========================================
+
+The core is divided into bins of 150 um. Each bin gets its share of the
+clusters in proportion to the logic cells placed in it, and each cluster takes
+one run of sites at the centre of its part of the bin's cells, clear of the
+halos, the macros and the keep-out. In run compact-1, 59 clusters hold 649
+spare cells, 1.00% of the 64,884 logic cells at global placement, and 177 tie
+cells. The largest distance from a logic cell to the nearest cluster is
+691 um, in the sparse logic east of ``bank_b3``, and the mean 104 um (design
+review, section 2).
+
+Every flop is scanned, the spare ones too. A spare flop is clocked from the
+core clock that its neighbours take, so the clock tree gives it the nearest
+leaf, takes the reset of the nearest core flop and ``scan_en``, and only its
+data input is tied. The stitching then deals all 8,542 flops into four chains
+of 2,135, 2,136, 2,135 and 2,136.
+
+A metal-only change uses a spare gate by cutting the tie connection of the
+inputs it needs and the net it drives, and wiring the spare's inputs and
+output instead. A spare flop takes a new data input from its D pin and gives
+its output from Q, which also feeds the next flop's scan input, and keeps its
+clock, reset and scan connections.
+
+The floorplan check holds each cluster to its full set of kinds, each spare to
+a fixed place outside every halo and the keep-out, each gate input and each
+flop's data input to a spare tie cell, and each gate output to no load. A copy
+of the routed layout in which one spare gate drives a flop's data input must
+fail it (``make compact-check-floorplan-fault``).
