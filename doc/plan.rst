@@ -1265,13 +1265,53 @@ detailed route of that layout ends without a violation.
 ------------------------------
 
 Every bank keeps the pipeline of section 3, so the read takes five cycles and
-the write four, and the routed layout times each stage. ``make
-compact-checks`` writes the figures of section 10.3 for the derivative into its
-layout reports (``bank_paths.txt``). The farthest bank is ``bank_a0``, whose
-pins lie about 1,490 um from the core centre. Its capture stage R3, from the
-macro's clock through its 6.4 ns clock-to-output into the output register, has
-the least slack of the design, +0.625 ns in the review's own timing at the slow
-corner.
+the write four, and the routed layout times each stage. The layout figure
+scripts write the figures of section 10.3 for the derivative into its layout
+reports (``bank_paths.txt``, ``make compact-checks``), timed in the functional
+mode with the wires extracted by the platform's rules. The registers lie at
+the median distances of the next table, in um, from the nearest pin of the
+bank's port, for the routed layout of run compact-1.
+
+=======  =======  ========  ======  =========  =========  =======  ========  =====
+Bank     Address  Input     Output  Transport  Butterfly  Lane     Crossbar  Carry
+         (R0)     (R1, W3)  (R3)    (R4)       (R5)       (W0)     (W1)      (W2)
+=======  =======  ========  ======  =========  =========  =======  ========  =====
+bank_a0  954.6    355.1     702.9   752.5      1,584.9    928.2    701.3     399.1
+bank_a1  510.7    234.8     211.4   593.9      1,128.4    708.1    413.6     344.4
+bank_a2  511.1    316.3     277.2   719.3      905.1      779.9    567.2     400.7
+bank_a3  959.3    511.7     303.8   722.9      1,159.8    1,236.8  768.3     644.0
+bank_b0  1,209.0  419.7     37.1    381.0      1,008.5    930.9    479.0     441.1
+bank_b1  1,056.4  817.2     168.0   351.3      852.0      808.1    856.5     833.7
+bank_b2  1,066.8  746.0     445.3   615.9      606.5      1,082.8  821.0     789.3
+bank_b3  1,522.1  921.0     63.5    398.3      883.1      1,539.8  1,089.0   990.5
+=======  =======  ========  ======  =========  =========  =======  ========  =====
+
+The setup slack of each stage at the slow corner follows, in ns.
+
+=====  =======  =======  =======  =======  =======  =======  =======  =======
+Stage  bank_a0  bank_a1  bank_a2  bank_a3  bank_b0  bank_b1  bank_b2  bank_b3
+=====  =======  =======  =======  =======  =======  =======  =======  =======
+R1     +2.391   +2.738   +3.455   +3.622   +1.305   +3.300   +3.349   +3.511
+R2     +6.289   +6.775   +6.274   +5.175   +5.124   +4.414   +4.698   +5.393
+R3     +0.507   +0.714   +0.717   +0.591   +1.026   +0.820   +0.664   +0.690
+R4     +4.903   +4.440   +5.397   +5.318   +4.083   +5.784   +5.025   +5.696
+R5     +3.790   +4.697   +5.632   +4.434   +3.136   +5.160   +5.820   +4.041
+W1     +1.135   +0.897   +1.249   +1.991   +0.657   +0.944   +1.190   +1.403
+W2     +4.633   +4.283   +4.726   +5.517   +5.078   +4.325   +4.782   +4.807
+W3     +4.393   +3.776   +5.707   +5.650   +3.092   +4.283   +5.278   +4.581
+W4     +6.375   +6.772   +6.638   +6.020   +5.124   +5.568   +5.908   +5.393
+=====  =======  =======  =======  =======  =======  =======  =======  =======
+
+The farthest bank is ``bank_a0``, whose address and butterfly registers lie a
+median 1,555 um from its pins. Its capture stage R3, from the macro's clock
+through its 6.4 ns clock-to-output into the output register, has the least
+slack, +0.507 ns in this timing (+0.625 ns in the review's own), against
++0.797 ns in release 1.0. The output registers of ``bank_a0`` lie a median
+703 um from its pins, because the placer pulls them towards the transport
+registers in the crowded middle band (design review, finding F2). The least
+hold slack of a stage at the slow corner is +0.061 ns, ``bank_b0``'s W4 into
+the macro's data pins. The sign-off run times every stage again at both
+corners.
 
 14.4 Standard-cell density
 --------------------------
