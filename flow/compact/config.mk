@@ -23,6 +23,10 @@ export PRE_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/compact/outline.tcl
 # keep-out, against 37% in the release
 export PLACE_DENSITY = 0.64
 
+# Repair keeps 15% below each capacitance limit, because one driver of the
+# first layout ended 1% over its limit once extracted (run compact-so-1)
+export CAP_MARGIN = 15
+
 # Spare cells join the placed logic before the chains are stitched, and are
 # fixed once legalized
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/compact/spares.tcl

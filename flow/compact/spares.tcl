@@ -261,7 +261,9 @@ foreach target $targets {
         $tie setLocation $cursor [[$row getBBox] yMin]
         $tie setPlacementStatus PLACED
         incr cursor $tie_width
-        set net [odb::dbNet_create $block "${prefix}_tie_$index"]
+        # A tie net named as its tie cell was read without parasitics by
+        # the sign-off timing, so the nets take names of their own
+        set net [odb::dbNet_create $block "${prefix}_low_$index"]
         [$tie findITerm L_LO] connect $net
         lappend ties [list $net 0]
     }
