@@ -1270,20 +1270,20 @@ scripts write the figures of section 10.3 for the derivative into its layout
 reports (``bank_paths.txt``, ``make compact-checks``), timed in the functional
 mode with the wires extracted by the platform's rules. The registers lie at
 the median distances of the next table, in um, from the nearest pin of the
-bank's port, for the routed layout of run compact-1.
+bank's port, for the routed layout of run compact-2.
 
 =======  =======  ========  ======  =========  =========  =======  ========  =====
 Bank     Address  Input     Output  Transport  Butterfly  Lane     Crossbar  Carry
          (R0)     (R1, W3)  (R3)    (R4)       (R5)       (W0)     (W1)      (W2)
 =======  =======  ========  ======  =========  =========  =======  ========  =====
-bank_a0  954.6    355.1     702.9   752.5      1,584.9    928.2    701.3     399.1
-bank_a1  510.7    234.8     211.4   593.9      1,128.4    708.1    413.6     344.4
-bank_a2  511.1    316.3     277.2   719.3      905.1      779.9    567.2     400.7
-bank_a3  959.3    511.7     303.8   722.9      1,159.8    1,236.8  768.3     644.0
-bank_b0  1,209.0  419.7     37.1    381.0      1,008.5    930.9    479.0     441.1
-bank_b1  1,056.4  817.2     168.0   351.3      852.0      808.1    856.5     833.7
-bank_b2  1,066.8  746.0     445.3   615.9      606.5      1,082.8  821.0     789.3
-bank_b3  1,522.1  921.0     63.5    398.3      883.1      1,539.8  1,089.0   990.5
+bank_a0  954.6    357.1     702.8   752.6      1,585.2    932.3    703.6     399.1
+bank_a1  514.4    234.9     212.7   593.7      1,128.8    707.1    418.3     343.9
+bank_a2  510.6    317.4     276.7   718.7      904.8      779.9    567.0     401.2
+bank_a3  956.4    511.1     302.2   725.0      1,157.2    1,236.9  780.7     642.9
+bank_b0  1,211.4  417.8     40.1    381.1      1,010.8    932.4    478.5     443.5
+bank_b1  1,055.1  816.2     164.7   351.8      854.3      808.3    856.4     834.2
+bank_b2  1,067.8  746.0     444.9   615.9      606.6      1,084.4  820.5     791.2
+bank_b3  1,523.0  915.3     62.1    397.4      883.3      1,541.3  1,087.2   991.0
 =======  =======  ========  ======  =========  =========  =======  ========  =====
 
 The setup slack of each stage at the slow corner follows, in ns.
@@ -1291,27 +1291,27 @@ The setup slack of each stage at the slow corner follows, in ns.
 =====  =======  =======  =======  =======  =======  =======  =======  =======
 Stage  bank_a0  bank_a1  bank_a2  bank_a3  bank_b0  bank_b1  bank_b2  bank_b3
 =====  =======  =======  =======  =======  =======  =======  =======  =======
-R1     +2.391   +2.738   +3.455   +3.622   +1.305   +3.300   +3.349   +3.511
-R2     +6.289   +6.775   +6.274   +5.175   +5.124   +4.414   +4.698   +5.393
-R3     +0.507   +0.714   +0.717   +0.591   +1.026   +0.820   +0.664   +0.690
-R4     +4.903   +4.440   +5.397   +5.318   +4.083   +5.784   +5.025   +5.696
-R5     +3.790   +4.697   +5.632   +4.434   +3.136   +5.160   +5.820   +4.041
-W1     +1.135   +0.897   +1.249   +1.991   +0.657   +0.944   +1.190   +1.403
-W2     +4.633   +4.283   +4.726   +5.517   +5.078   +4.325   +4.782   +4.807
-W3     +4.393   +3.776   +5.707   +5.650   +3.092   +4.283   +5.278   +4.581
-W4     +6.375   +6.772   +6.638   +6.020   +5.124   +5.568   +5.908   +5.393
+R1     +2.553   +2.610   +3.535   +3.457   +1.643   +3.277   +3.563   +3.490
+R2     +6.239   +6.663   +6.049   +5.254   +5.149   +5.034   +4.609   +5.056
+R3     +0.121   +0.862   +0.672   +0.575   +1.100   +0.810   +0.720   +0.792
+R4     +4.976   +5.197   +5.114   +5.099   +3.973   +5.734   +4.976   +5.427
+R5     +4.241   +4.857   +5.806   +4.356   +3.182   +5.216   +5.826   +3.797
+W1     +1.239   +0.811   +2.170   +2.136   +1.089   +1.555   +1.374   +0.779
+W2     +4.636   +4.158   +4.738   +5.219   +5.366   +4.224   +5.134   +4.770
+W3     +4.461   +4.045   +4.284   +5.402   +3.200   +4.612   +5.058   +4.396
+W4     +6.239   +6.671   +6.279   +5.980   +5.149   +5.366   +5.823   +5.056
 =====  =======  =======  =======  =======  =======  =======  =======  =======
 
 The farthest bank is ``bank_a0``, whose address and butterfly registers lie a
-median 1,555 um from its pins. Its capture stage R3, from the macro's clock
+median 1,552 um from its pins. Its capture stage R3, from the macro's clock
 through its 6.4 ns clock-to-output into the output register, has the least
-slack, +0.507 ns in this timing (+0.625 ns in the review's own), against
+slack, +0.121 ns in this timing, against +0.507 ns in run compact-1 and
 +0.797 ns in release 1.0. The output registers of ``bank_a0`` lie a median
 703 um from its pins, because the placer pulls them towards the transport
 registers in the crowded middle band (design review, finding F2). The least
-hold slack of a stage at the slow corner is +0.061 ns, ``bank_b0``'s W4 into
-the macro's data pins. The sign-off run times every stage again at both
-corners.
+hold slack of a stage is +0.064 ns at the slow corner and +0.023 ns at the
+fast corner, both into a bank's data pins (W4). The sign-off run times every
+stage again at each corner.
 
 14.4 Standard-cell density
 --------------------------
@@ -1319,8 +1319,9 @@ corners.
 The cells fill about 54% of the area that macros, halos and the keep-out leave
 at global placement, against 37% in release 1.0, so the placement density is
 raised from 0.55 to 0.64. After placement repair the floorplan check reads
-68.2% utilization on the placed layout, and 71.3% with the clock tree and the
-routed layout's repair cells (run compact-1).
+68.2% utilization on the placed layout of run compact-1. With the clock tree
+and the routed layout's repair cells the utilization is 71.0% (run
+compact-2).
 
 14.5 Power grid
 ---------------
