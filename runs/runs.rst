@@ -31,7 +31,7 @@ release-2     release bars of ECO 1, 5beebaf  +0.755       0.0         +0.057   
 compact-1     compact layout, routed, GDS     +0.63 (2)    0.0         +0.06 (2)   0          0 (router)   85,522   ``compact-1.rst``
 compact-so-1  sign-off of compact-1, stopped  see record   see record  see record  0          not run      85,522   ``compact-so-1.rst``
 compact-2     compact layout, both fixes      +0.29 (2)    0.0         +0.06 (2)   0          0 (router)   85,058   ``compact-2.rst``
-compact-so-2  sign-off of compact-2, cut off  +0.099       0.0         +0.058      0          not finished 85,058   ``compact-so-2.rst``
+compact-so-2  sign-off of compact-2, cut off  +0.099       0.0         +0.058      0          cut off      85,058   ``compact-so-2.rst``
 ============  ==============================  ===========  ==========  ==========  =========  ===========  =======  =================
 
 (1) Only the output bus, timed against the ideal forwarded clock; every
