@@ -45,7 +45,13 @@ set hop_height  [expr {double([[$macro(hop_in0) getMaster] getHeight]) / $dbu}]
 set bank_gap     40.0
 set halo         20.0
 set keepout_side 300.0
-set hop_channel  200.0
+
+# The channel inside each hop buffer pair is 200 um unless HOP_CHANNEL sets
+# another width, which the compact derivative does
+set hop_channel 200.0
+if {[info exists ::env(HOP_CHANNEL)] && $::env(HOP_CHANNEL) ne ""} {
+    set hop_channel [expr {double($::env(HOP_CHANNEL))}]
+}
 set bank_pitch   [expr {$bank_width + $bank_gap}]
 set row_length   [expr {4 * $bank_width + 3 * $bank_gap}]
 
@@ -101,18 +107,41 @@ foreach index {1 2 3} {
 # Hop buffer pairs
 # ----------------------------------------------------------------------------
 
-# Each pair faces across a 200 um channel at the middle of the core: the
-# incoming pair at the west edge, the outgoing pair at the east edge
-set pair_low  [expr {$core_y + ($core_height - 2 * $hop_height - $hop_channel) / 2}]
-set pair_high [expr {$pair_low + $hop_height + $hop_channel}]
+# The incoming pair stands at the west edge and the outgoing pair at the
+# east edge. By default each pair faces across its channel at the middle of
+# the core. With HOP_FACING set to outward, each pair turns its pins away
+# from the other macro and stands between the bank rows with equal gaps
+# above and below, so that every hop buffer opens into a gap that is open
+# to the east or west.
+set hop_facing inward
+if {[info exists ::env(HOP_FACING)] && $::env(HOP_FACING) ne ""} {
+    set hop_facing $::env(HOP_FACING)
+}
+
+if {$hop_facing eq "inward"} {
+    set pair_low  [expr {$core_y + ($core_height - 2 * $hop_height - $hop_channel) / 2}]
+    set pair_high [expr {$pair_low + $hop_height + $hop_channel}]
+    set lower_orientation MX
+    set upper_orientation R0
+} elseif {$hop_facing eq "outward"} {
+    set south_row [expr {$core_y + $keepout_side + $bank_height}]
+    set north_row [expr {$core_y + $core_height - $bank_height}]
+    set gap [expr {($north_row - $south_row - 2 * $hop_height - 2 * $halo) / 2}]
+    set pair_low  [expr {$south_row + $gap}]
+    set pair_high [expr {$pair_low + $hop_height + 2 * $halo}]
+    set lower_orientation R0
+    set upper_orientation MX
+} else {
+    utl::error FLW 915 "macros: HOP_FACING is $hop_facing, inward or outward expected"
+}
 if {$pair_low < $core_y + $keepout_side + $bank_height + 2 * $halo} {
     utl::error FLW 914 "macros: the incoming hop pair would meet bank_b0"
 }
 
-::place_at $macro(hop_in0) $core_x $pair_high R0
-::place_at $macro(hop_in1) $core_x $pair_low MX
-::place_at $macro(hop_out0) [expr {$core_x + $core_side - $hop_width}] $pair_high R0
-::place_at $macro(hop_out1) [expr {$core_x + $core_side - $hop_width}] $pair_low MX
+::place_at $macro(hop_in0) $core_x $pair_high $upper_orientation
+::place_at $macro(hop_in1) $core_x $pair_low $lower_orientation
+::place_at $macro(hop_out0) [expr {$core_x + $core_side - $hop_width}] $pair_high $upper_orientation
+::place_at $macro(hop_out1) [expr {$core_x + $core_side - $hop_width}] $pair_low $lower_orientation
 
 # ----------------------------------------------------------------------------
 # Halos and keep-out

@@ -106,6 +106,14 @@ set expected_orientation {
     bank_b0 MX bank_b1 MX bank_b2 MX bank_b3 MX
     hop_in0 R0 hop_in1 MX hop_out0 R0 hop_out1 MX
 }
+
+# Hop buffer pairs whose pins face away from each other
+if {[info exists setting(HOP_FACING)] && $setting(HOP_FACING) eq "outward"} {
+    dict set expected_orientation hop_in0 MX
+    dict set expected_orientation hop_in1 R0
+    dict set expected_orientation hop_out0 MX
+    dict set expected_orientation hop_out1 R0
+}
 foreach {name orientation} $expected_orientation {
     set found {}
     foreach inst [$block getInsts] {

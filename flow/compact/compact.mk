@@ -8,6 +8,11 @@ COMPACT_LAYOUT = $(COMPACT_BUILD)/layout
 
 compact-placed: $(COMPACT_BUILD)/placed.def
 
+# Global routing alone, to judge a layout before detailed routing
+.PHONY: compact-grt
+
+compact-grt: $(COMPACT_GRT_DONE)
+
 compact-layout: $(COMPACT_LAYOUT)/final.def $(COMPACT_LAYOUT)/final.odb $(COMPACT_LAYOUT)/final.gds \
 	$(COMPACT_LAYOUT)/final.png
 
