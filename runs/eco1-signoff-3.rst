@@ -65,9 +65,11 @@ eco-equivalence-fault THREADS=4`` (5 minutes, no layout stage rerun)::
     CLIP COUNTS FAIL 1247 of 5624     (floor compare made non-strict)
     CLIP COUNTS FAIL 42 of 5624       (load without the last cycle's flags)
     CLIP COUNTS FAIL 101 of 5624      (later passes counted)
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate ...
-    equivalence: proved
-    equivalence: FAILED, eqcheck reached no answer      (one new register's input tied low)
+
+The equivalence run proved the routed netlist equal to the patched RTL. On
+the copy with one new register's input tied low it gave no answer, which the
+fault target takes as the failure it requires. The checker's own messages
+are kept with the tool notes (``tools/README.rst``, section 2).
 
 Figures
 =======
