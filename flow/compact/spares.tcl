@@ -188,7 +188,9 @@ set core_clock  [::pad_output $block clk_core]
 set scan_enable [::pad_output $block scan_en]
 
 # Spare flops take clock and reset from the core flops that the clock pad
-# drives directly and whose reset is a real reset, never a tie
+# drives directly and whose reset is a synchronized reset. A tie, or the raw
+# reset that comes straight from its pad into the synchronizer, is skipped:
+# a spare flop on the raw reset would stand as a synchronizer's first stage.
 set ::clock_flops {}
 foreach iterm [$core_clock getITerms] {
     set inst [$iterm getInst]
@@ -198,7 +200,9 @@ foreach iterm [$core_clock getITerms] {
         if {$reset eq "NULL"} continue
         set tied 0
         foreach driver [$reset getITerms] {
-            if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            if {![$driver isOutputSignal]} continue
+            set master [[$driver getInst] getMaster]
+            if {[string match sg13g2_tie* [$master getName]] || [$master isPad]} {
                 set tied 1
             }
         }
