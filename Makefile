@@ -126,16 +126,19 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 and ECO 1 are signed off one after the other, and the compact
-# derivative beside them from its own layout on. The patched sources and
-# their synthesis, which both sides read, come first.
+# Release 1.0, ECO 1 and the compact derivative are signed off one after the
+# other. A release run and the derivative's run side by side, with a layout
+# beside them, ran out of the machine's 47 GB (run make-signoff-1). The
+# derivative is laid out beside the release runs, after the patched sources
+# and their synthesis that both read.
 signoff:
 	$(MAKE) --no-print-directory eco-sources eco-synth
 	status=0; \
-	$(MAKE) --no-print-directory compact-signoff > $(BUILD)/make-compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory compact-layout compact-views > $(BUILD)/make-compact.log 2>&1 & compact=$$!; \
 	$(MAKE) --no-print-directory release-signoff RELEASE_ONLY=1 || status=1; \
 	wait $$compact || status=1; \
 	cat $(BUILD)/make-compact.log; \
+	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	exit $$status
 
 .PHONY: release-signoff
