@@ -3,9 +3,9 @@ compact-3: third layout of the compact derivative
 =====================================================
 
 ``make compact-layout`` laid out the derivative a third time, on commit
-58bdbcd with the stage calls of 7c0bedc, after the causes below were read
-from the routed layout of run compact-2. It is the last of the three
-attempts that the plan allows. The final DEF's MD5 sum begins bb9bc28304a9.
+38189ca, after the causes below were read from the routed layout of run
+compact-2. It is the last of the three attempts that the plan allows. The
+final DEF's MD5 sum begins e2e82e7d2d3b.
 
 1. Causes found in compact-2
 ============================
@@ -67,57 +67,87 @@ pair and a bank row, open to the east, and the two buffers of a pair stand
 3. Layout
 =========
 
-The layout figures of compact-2 and compact-3 compare as follows. The
-bank figures are at global route, from the estimated wires.
+The first layout with trial E's settings (commit 58bdbcd) failed the
+sign-off crossing check: one spare flop had taken its reset from the
+nearest core flop, which was the first stage of a reset synchronizer on the
+raw reset, so the spare flop stood as a second first stage. The spare script
+now skips a flop whose reset comes straight from a pad (commit 38189ca), and
+the layout was run again from placement. That run is compact-3. Its slack,
+limits and wire are within a few percent of the first one's, whose
+electrical check passed (28 of 28 items, run compact-so-3, stopped).
+
+The layout figures of compact-2 and compact-3 compare as follows. The bank
+figures are at global route, from the estimated wires.
 
 ========================================  ==============  ==============
 Figure                                    compact-2       compact-3
 ========================================  ==============  ==============
 Hop buffer pairs                          facing, 200 um  outward
-Edges above the global router's share     2,056           662
-Tracks above that share                   4,268           743
-Edges above share near the ``hop_in``     827             184
+Tracks above share, first global routes   35,276          37,222
+Edges above the global router's share     2,056           671
+Tracks above that share                   4,268           739
+Edges above share near the ``hop_in``     827             208
 pair
 Tightest area, of what detailed routing   133%            110%
 can fill
 Limits over on the final global routes    5 cap, 2 slew   0
-Wire length at global route               7,232,263 um    7,414,920 um
-Wire length routed                        5,832,301 um    5,878,538 um
+Wire length at global route               7,232,263 um    7,411,874 um
+Wire length routed                        5,832,301 um    5,864,645 um
 Detailed route violations                 0               0
-``bank_a0`` output registers, median      702.6 um        75.2 um
+``bank_a0`` output registers, median      702.6 um        71.4 um
 distance from the bank's pin edge
-R3 slack of ``bank_a0``                   +0.190 ns       +1.118 ns
-Least R3 slack of any bank                +0.190 ns       +0.979 ns
-Worst setup slack in the flow             +0.29 ns        +0.91 ns
-Cells and diodes                          85,058          84,702
-Utilization, routed                       70.98%          71.0%
+R3 slack of ``bank_a0``                   +0.190 ns       +1.328 ns
+Least R3 slack of any bank                +0.190 ns       +0.944 ns
+Worst setup slack at global route         +0.24 ns        +0.81 ns
+Worst setup slack in the flow, routed     +0.29 ns        +0.54 ns
+Cells and diodes                          85,058          84,144
+Utilization, routed                       70.98%          70.8%
 ========================================  ==============  ==============
 
 The regions hold all 272 output registers of the eight bank ports within
 77.5 um of their bank's pin edge. The wire length at global route rose by
-2.7% against compact-2, and routed by 0.8%, since each bank's output data
+2.5% against compact-2, and routed by 0.6%, since each bank's output data
 now travels to the middle band after its register rather than before it.
-The tightest area lies at the core's west edge beside ``hop_in1``'s lower
-pin edge.
+The tightest area lies at the core's west edge beside ``hop_in1``'s pin
+edge.
 
-On the final global routes the limit repair found 6 capacitance pins over,
-with its 15% margin, and left none. The routed limit stage then found two
-drivers within 15% of their capacitance limit and sized both up::
+The flow's worst setup figure of the routed layout, +0.54 ns, lies below
+compact-1's +0.63 ns. It is the recovery check from ``rst_n`` through the
+reset synchronizer's test bypass multiplexer and about twenty buffers of the
+reset tree to ``u_core.u_src.cap_data[5]``, whose length is set by the reset
+tree's span over the die, not by the bank paths. The register-to-register
+paths keep more.
 
-    limits: load_slew64888 sg13g2_buf_1 -> sg13g2_buf_2, capacitance at load_slew64888/X: 261.1 of 300.0 before
-    limits: fanout54186 sg13g2_buf_1 -> sg13g2_buf_2, capacitance at fanout54186/X: 256.4 of 300.0 before
-    limits: pin load_slew64888/X (sg13g2_buf_1 -> sg13g2_buf_2) load 261.1 fF before, 122.6 fF after
-    limits: pin fanout54186/X (sg13g2_buf_1 -> sg13g2_buf_2) load 256.1 fF before, 122.5 fF after
+On the final global routes the limit repair found 11 slew and 4
+capacitance pins over, with its 15% margin, and left none. The routed limit
+stage then found eight drivers within 15% of a limit and sized each up::
+
+    limits: _105986_ sg13g2_nand2_1 -> sg13g2_nand2_2, slew at _105986_/Y: 2148.1 of 2507.4 before
+    limits: load_slew52861 sg13g2_buf_1 -> sg13g2_buf_2, capacitance at load_slew52861/X: 281.1 of 300.0 before
+    limits: pin _105986_/Y (sg13g2_nand2_1 -> sg13g2_nand2_2) load 232.9 fF before, 131.1 fF after
+    limits: pin load_slew52861/X (sg13g2_buf_1 -> sg13g2_buf_2) load 281.0 fF before, 288.6 fF after
+    limits: pin max_cap67643/X (sg13g2_buf_1 -> sg13g2_buf_2) load 258.9 fF before, 329.0 fF after
     limits: 0 pins over a limit after the repair
     limits: 826 spare cells unchanged and fixed
+    limits: PASS, 8 drivers resized
 
-The two nets were routed again after the resize and came out shorter, so
-their loads fell by half. The same stage, run on compact-2's routed database
-during its development, sized ``max_cap60960`` and the crossbar flop
-``crossbar_data[16]`` up, the two worst pins of compact-so-2. Its own
-extraction reads these two nets 10 to 12% below the sign-off extraction
-(317.0 fF against 353.7 fF), which the 15% margin covers.
+The resized nets are routed again, so their loads change both ways, and each
+larger cell's limit covers the new load. The same stage, run on compact-2's
+routed database during its development, sized ``max_cap60960`` and the
+crossbar flop ``crossbar_data[16]`` up, the two worst pins of compact-so-2.
+Its own extraction reads these two nets 10 to 12% below the sign-off
+extraction (317.0 fF against 353.7 fF), which the 15% margin covers.
 
-The routed floorplan check passes: utilization 71.0%, both supplies
+The routed floorplan check passes: utilization 70.8%, both supplies
 connected, scan chains of 2,135, 2,136, 2,135 and 2,136 flops, 649 spare
 cells in 59 clusters.
+
+4. Release 1.0's places
+=======================
+
+The macro script's new settings are unset in release 1.0. Its floorplan,
+run again with the script of this run on release 1.0's synthesized netlist,
+wrote databases whose checksums equal those of the make signoff run of
+commit acef948 at every floorplan step (2_2_floorplan_macro d900a4c9437b,
+2_4_floorplan_pdn c8dc1d262a63), and that run's final DEF still begins
+c69075f3ec20, release 1.0's released checksum.
