@@ -193,7 +193,9 @@ twice. A review of the plan before the work found the cases D1 to D5, which
 were fixed in the plan. A second reviewer, who saw neither that plan's text nor
 release 1.0's floorplan, then worked concrete cases through the derivative's
 first routed layout (run compact-1) with timing and wire counts of its own, and
-found the cases F1 to F5. The cases that hold are listed after the table.
+found the cases F1 to F5. The case S1 came from the sign-off run of the
+second layout (run compact-so-2). The cases that hold are listed after the
+table.
 
 ====  ====================================  ========  ====================================  ================
 ID    Failing case                          Severity  Fix                                   Covered by
@@ -222,19 +224,20 @@ D5    The channel between ``bank_b0`` and   low       Its demand is recorded: 19
       the west hop buffers, into which                against 434 tracks of the global      global route
       ``bank_b0``'s pins open, narrows                router's share, no overflow there.
       from 245 um to 134 um.
-F1    The channel inside the ``hop_in``     medium    None in this layout. The detailed     run compact-1,
-      pair (200 um, 160 um for cells) is              router fills the channel from its     detailed route
-      the tightest place. 763 nets cross              reserve and ends with no violation.   (0 violations)
-      it against 645 tracks of the global             A wider channel (240 um) is the fix
-      router's share, and it holds 2,872              for a later layout.
+F1    The channel inside the ``hop_in``     medium    The hop buffer pairs face outward,    run compact-3,
+      pair (200 um, 160 um for cells) is              so the closed channel is gone         global route (208
+      the tightest place. 763 nets cross              (specification, section 14.2). A      edges above share
+      it against 645 tracks of the global             240 um channel was tried first and    near the pair,
+      router's share, and it holds 2,872              left its mouth as crowded.            against 827)
       of the 4,790 tracks placed above
       that share (tightest cell 135%).
-F2    The bank port registers do not lie    medium    None, as in release 1.0 (R20). The    sign-off slack of
-      within 100 um of their bank's pins.             latency is fixed by the register      the derivative;
-      Those of ``bank_a0`` lie 344 um                 count, every stage is timed, and the  bank_paths report
-      (input) and about 700 um (output)               least stage keeps +0.625 ns.
-      from its pins, which costs 0.45 ns
-      of the capture stage's margin.
+F2    The bank port registers do not lie    medium    Each bank's output registers are      run compact-3
+      within 100 um of their bank's pins.             held in a region in front of its      (R3 of
+      Those of ``bank_a0`` lie 344 um                 pins, within 77.5 um of the pin       ``bank_a0``
+      (input) and about 700 um (output)               edge. The input registers stay        +1.328 ns at
+      from its pins, which costs 0.45 ns              where the placer puts them, since     global route);
+      of the capture stage's margin.                  their address stage R1 has less       bank_paths
+                                                      slack than the bank stage R2.         report
 F3    The flow's own drop analysis, at a    low       None. The sign-off run takes the      sign-off ir of
       power above the workload's, read                workload's power as the full load     the derivative
       1.49%, and a mesh estimate at that              and reads the drop of each rail.
@@ -247,6 +250,14 @@ F5    Signals route on Metal2 to Metal5,    low       None. Metal1 carries the r
       where the specification allows                  the cells' pins, as in release 1.0,   (routing layers)
       Metal1 to Metal5.                               and the specification's range is a
                                                       limit, not a demand.
+S1    Seven driver pins of compact-2 end    high      Limits are repaired once more on      run compact-3 (no
+      over their capacitance limit after              the final global routes with a 15%    limit over on
+      routing (worst 353.7 fF of 300 fF),             margin, and a stage on the routed     global routes,
+      on nets that global routing led                 database sizes up every driver        two drivers
+      round the crowded channel (2 to 5.5             still within 15% of a limit.          sized); sign-off
+      times their half-perimeter). The                                                      electrical
+      stage's limit repair ran before
+      timing repair and hold buffers.
 ====  ====================================  ========  ====================================  ================
 
 The second review found these cases holding. The farthest bank, ``bank_a0``,

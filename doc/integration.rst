@@ -605,8 +605,12 @@ clocks, resets, modes and constraints are those of release 1.1. The die is
 1,891.68 x 1,890.00 um from (362.88, 362.88) um, with the same 300 x 300 um
 keep-out at its south-west corner. The 16 pads of each side keep their order
 and spread evenly along the shorter side, at a pitch of about 124 um.
-``make views`` writes its views under ``build/compact/views`` with the same
-names and checks as those of section 6, from ``build/compact/layout/final.odb``.
+The bank rows stand as in release 1.1, and the hop buffer pairs stand at the
+west and east edges with their pins facing away from each other, north for
+``hop_in0`` and ``hop_out0`` and south for ``hop_in1`` and ``hop_out1``
+(the specification, section 14.2). ``make views`` writes its views under
+``build/compact/views`` with the same names and checks as those of section
+6, from ``build/compact/layout/final.odb``.
 
 8.1 Spare cells
 ---------------
@@ -627,7 +631,8 @@ Role            Cell                    Connections
 ``xor``         ``sg13g2_xor2_1``       Inputs tied low, output open
 ``buf``         ``sg13g2_buf_2``        Input tied low, output open
 ``flop``        ``sg13g2_sdfrbpq_1``    D tied low; clock from the core clock
-                                        tree, reset of the nearest core flop,
+                                        tree, reset of the nearest core flop
+                                        on a synchronized reset,
                                         ``scan_en`` and the chain on SCD and Q
 ``tie_0`` to    ``sg13g2_tielo``        Eight inputs at most each
 ``tie_2``

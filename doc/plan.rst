@@ -1214,9 +1214,18 @@ release 1.0.
 14.2 Macro placement
 --------------------
 
-Release 1.0's arrangement still serves at the smaller core, and the
-release's macro script places the macros from the core's size without a
-change. The places are listed in the next table, in die coordinates.
+The bank rows keep release 1.0's arrangement, and the release's macro script
+places them from the core's size without a change. The hop buffer pairs
+stand at the west and east edges as in release 1.0, but each pair turns its
+pins away from the other macro (``HOP_FACING``). Facing each other, both
+incoming buffers opened into one channel that the core's west edge closes,
+and every net to the logic inside it left by its east mouth, which stayed
+above the global router's share with the channel at 200 um and at 240 um
+(runs compact-2 and compact-3, section 2). Facing outward, each buffer opens
+into a gap of 364 um towards a bank row, and the two buffers of a pair stand
+40 um apart, which their halos fill. Unset, the script keeps release 1.0's
+places. The places of the final layout (run compact-3) are listed in the
+next table, in die coordinates.
 
 ============  ====================  ===========  ========
 Macro         Place (um)            Orientation  Pin edge
@@ -1229,61 +1238,69 @@ Macro         Place (um)            Orientation  Pin edge
 ``bank_b1``   819.78, 362.88        MX           North
 ``bank_b2``   1,276.26, 362.88      MX           North
 ``bank_b3``   1,733.22, 362.88      MX           North
-``hop_in0``   362.96, 1,407.88      R0           South
-``hop_in1``   362.96, 988.11        MX           North
-``hop_out0``  1,568.72, 1,407.88    R0           South
-``hop_out1``  1,568.72, 988.11      MX           North
+``hop_in0``   362.96, 1,477.88      MX           North
+``hop_in1``   362.96, 1,218.11      R0           South
+``hop_out0``  1,568.72, 1,477.88    MX           North
+``hop_out1``  1,568.72, 1,218.11    R0           South
 ============  ====================  ===========  ========
 
 The bank rows need 1,786.56 um and leave 104.7 um of the core's width, which
 the script gives to the east end, since the clock pad lies west of the middle
-of the north side. The three south banks beside the keep-out leave 241.8 um.
-The channels narrow as the following table gives. The routing figures are
-those of the global route of run compact-1 and of the review of that layout
-(design review, section 2). The capacity counts the tracks that
-global routing may fill, 70% of each layer's tracks less the supply straps.
+of the north side. The channels compare with release 1.0 as the following
+table gives.
 
-=================================  =========  =========  =============  ========
-Channel                            Release    Release    Nets crossing  Capacity
-                                   1.0 (um)   2.0 (um)   (2.0)          (2.0)
-=================================  =========  =========  =============  ========
-``bank_b0`` to ``hop_in1``         245        134        197            434
-Inside the ``hop_in`` pair         200        200        763            645
-Between the hop buffer pairs       742        520        1,013          about
-                                                                        1,000
-North row, east of ``bank_a3``     160        105        19             436
-=================================  =========  =========  =============  ========
+=====================================  =========  ============  ============
+Channel                                Release    Release 2.0,  Release 2.0,
+                                       1.0 (um)   compact-2     compact-3
+                                                  (um)          (um)
+=====================================  =========  ============  ============
+``bank_b0`` to ``hop_in1``             245        134           364
+Inside the ``hop_in`` pair             200        200           40 (halos)
+``hop_in0`` to ``bank_a0``             545        434           364
+Between the hop buffer pairs           742        520           520
+North row, east of ``bank_a3``         160        105           105
+=====================================  =========  ============  ============
 
-The channel beside ``bank_b0``, into which its pins open, carries less than
-half its capacity. The channel inside the ``hop_in`` pair, into which both
-incoming hop buffers open, carries more than the global router's share of its
-tracks, which the detailed router then fills from its reserve. It held 2,872 of
-the 4,790 tracks that the global route placed above its share, and the
-detailed route of that layout ends without a violation.
+The global route of run compact-3 places 739 tracks on 671 gcell edges above
+the global router's share, 208 of these edges near the ``hop_in`` pair, and
+no edge is short of tracks. Its tightest area, at the core's west edge
+beside ``hop_in1``'s pins, takes 110% of what detailed routing can fill. In
+run compact-2 the figures were 4,268 tracks on 2,056 edges, 827 of them at
+the channel's mouth, and 133%. Both layouts route without a violation.
 
 14.3 Bank read and write paths
 ------------------------------
 
 Every bank keeps the pipeline of section 3, so the read takes five cycles and
-the write four, and the routed layout times each stage. The layout figure
-scripts write the figures of section 10.3 for the derivative into its layout
-reports (``bank_paths.txt``, ``make compact-checks``), timed in the functional
-mode with the wires extracted by the platform's rules. The registers lie at
-the median distances of the next table, in um, from the nearest pin of the
-bank's port, for the routed layout of run compact-2.
+the write four, and the routed layout times each stage. The capture stage R3
+runs from the bank's clock through its 6.4 ns clock-to-output at the slow
+corner into the bank port's output registers, and leaves about 2 ns for
+wire. Each bank's output registers are therefore held in a region 60 um deep
+in front of the bank's pins, just outside its halo, and the transport stage
+R4 takes the distance to the middle of the core. The regions are found by
+query, from the registers that each bank's data outputs feed. The input
+registers (R1, W3) are left where the placer puts them, because their
+address stage R1 has less slack than the bank stage R2 behind them.
+
+The layout figure scripts write the figures of section 10.3 for the
+derivative into its layout reports (``bank_paths.txt``, ``make
+compact-checks``), timed in the functional mode with the wires extracted by
+the platform's rules. The registers lie at the median distances of the next
+table, in um, from the nearest pin of the bank's port, for the routed layout
+of run compact-3.
 
 =======  =======  ========  ======  =========  =========  =======  ========  =====
 Bank     Address  Input     Output  Transport  Butterfly  Lane     Crossbar  Carry
          (R0)     (R1, W3)  (R3)    (R4)       (R5)       (W0)     (W1)      (W2)
 =======  =======  ========  ======  =========  =========  =======  ========  =====
-bank_a0  954.6    357.1     702.8   752.6      1,585.2    932.3    703.6     399.1
-bank_a1  514.4    234.9     212.7   593.7      1,128.8    707.1    418.3     343.9
-bank_a2  510.6    317.4     276.7   718.7      904.8      779.9    567.0     401.2
-bank_a3  956.4    511.1     302.2   725.0      1,157.2    1,236.9  780.7     642.9
-bank_b0  1,211.4  417.8     40.1    381.1      1,010.8    932.4    478.5     443.5
-bank_b1  1,055.1  816.2     164.7   351.8      854.3      808.3    856.4     834.2
-bank_b2  1,067.8  746.0     444.9   615.9      606.6      1,084.4  820.5     791.2
-bank_b3  1,523.0  915.3     62.1    397.4      883.3      1,541.3  1,087.2   991.0
+bank_a0  1,156.5  318.6     75.4    902.7      1,858.5    1,102.1  995.6     877.5
+bank_a1  700.1    312.1     76.0    114.7      1,402.0    824.6    721.4     522.2
+bank_a2  586.5    631.0     76.5    99.6       1,017.6    862.2    756.1     715.2
+bank_a3  972.4    797.3     75.6    911.3      1,147.3    1,312.4  989.7     896.1
+bank_b0  1,203.8  281.2     75.3    117.0      1,020.9    863.1    323.6     296.9
+bank_b1  1,047.3  638.2     75.8    99.2       864.5      741.9    724.4     696.2
+bank_b2  923.9    586.6     75.5    118.2      492.9      911.1    690.2     613.7
+bank_b3  1,316.3  454.1     75.4    378.1      612.7      1,368.1  957.3     733.9
 =======  =======  ========  ======  =========  =========  =======  ========  =====
 
 The setup slack of each stage at the slow corner follows, in ns.
@@ -1291,27 +1308,26 @@ The setup slack of each stage at the slow corner follows, in ns.
 =====  =======  =======  =======  =======  =======  =======  =======  =======
 Stage  bank_a0  bank_a1  bank_a2  bank_a3  bank_b0  bank_b1  bank_b2  bank_b3
 =====  =======  =======  =======  =======  =======  =======  =======  =======
-R1     +2.553   +2.610   +3.535   +3.457   +1.643   +3.277   +3.563   +3.490
-R2     +6.239   +6.663   +6.049   +5.254   +5.149   +5.034   +4.609   +5.056
-R3     +0.121   +0.862   +0.672   +0.575   +1.100   +0.810   +0.720   +0.792
-R4     +4.976   +5.197   +5.114   +5.099   +3.973   +5.734   +4.976   +5.427
-R5     +4.241   +4.857   +5.806   +4.356   +3.182   +5.216   +5.826   +3.797
-W1     +1.239   +0.811   +2.170   +2.136   +1.089   +1.555   +1.374   +0.779
-W2     +4.636   +4.158   +4.738   +5.219   +5.366   +4.224   +5.134   +4.770
-W3     +4.461   +4.045   +4.284   +5.402   +3.200   +4.612   +5.058   +4.396
-W4     +6.239   +6.671   +6.279   +5.980   +5.149   +5.366   +5.823   +5.056
+R1     +2.244   +2.810   +2.993   +2.551   +2.350   +2.792   +2.822   +2.881
+R2     +6.092   +6.249   +6.419   +6.433   +5.861   +5.605   +6.287   +6.118
+R3     +1.197   +1.190   +1.075   +0.942   +1.297   +1.275   +1.095   +1.104
+R4     +2.852   +4.415   +3.206   +4.170   +4.687   +5.852   +5.834   +5.228
+R5     +3.459   +3.759   +5.024   +4.339   +4.086   +4.740   +5.314   +4.509
+W1     +1.456   +2.954   +2.423   +2.511   +1.717   +2.604   +2.296   +1.951
+W2     +3.250   +5.381   +5.661   +5.422   +3.238   +4.505   +3.657   +4.971
+W3     +3.179   +5.088   +4.801   +5.347   +2.367   +3.709   +4.633   +5.021
+W4     +6.092   +6.249   +6.487   +6.308   +5.861   +5.605   +6.334   +6.351
 =====  =======  =======  =======  =======  =======  =======  =======  =======
 
-The farthest bank is ``bank_a0``, whose address and butterfly registers lie a
-median 1,552 um from its pins. Its capture stage R3, from the macro's clock
-through its 6.4 ns clock-to-output into the output register, has the least
-slack, +0.121 ns in this timing, against +0.507 ns in run compact-1 and
-+0.797 ns in release 1.0. The output registers of ``bank_a0`` lie a median
-703 um from its pins, because the placer pulls them towards the transport
-registers in the crowded middle band (design review, finding F2). The least
-hold slack of a stage is +0.064 ns at the slow corner and +0.023 ns at the
-fast corner, both into a bank's data pins (W4). The sign-off run times every
-stage again at each corner.
+Every output register lies within 83.5 um of its bank's pins. The least
+stage is R3 of ``bank_a3`` at +0.942 ns, and ``bank_a0``'s R3 keeps
++1.197 ns, against +0.121 ns with its output registers a median 703 um away
+in run compact-2. Where the transport registers followed the output
+registers towards the bank, the crossbar stage R5 to the butterfly takes the
+distance and keeps at least +3.459 ns. The least hold slack of a stage is
++0.110 ns at the slow corner and +0.015 ns at the fast corner, both into a
+bank's data pins (W4). The sign-off run times every stage again at each
+corner.
 
 14.4 Standard-cell density
 --------------------------
@@ -1320,8 +1336,8 @@ The cells fill about 54% of the area that macros, halos and the keep-out leave
 at global placement, against 37% in release 1.0, so the placement density is
 raised from 0.55 to 0.64. After placement repair the floorplan check reads
 68.2% utilization on the placed layout of run compact-1. With the clock tree
-and the routed layout's repair cells the utilization is 71.0% (run
-compact-2).
+and the routed layout's repair cells the utilization is 70.8% (run
+compact-3).
 
 14.5 Power grid
 ---------------

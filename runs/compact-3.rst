@@ -115,8 +115,12 @@ The flow's worst setup figure of the routed layout, +0.54 ns, lies below
 compact-1's +0.63 ns. It is the recovery check from ``rst_n`` through the
 reset synchronizer's test bypass multiplexer and about twenty buffers of the
 reset tree to ``u_core.u_src.cap_data[5]``, whose length is set by the reset
-tree's span over the die, not by the bank paths. The register-to-register
-paths keep more.
+tree's span over the die, not by the bank paths. The next is the reset
+input's own delay path (+0.58 ns), and the core clock's worst register path
+keeps +0.79 ns in the flow. The project's own timing of the routed layout
+(layout figures, platform extraction) reads +0.547 ns on the framer's
+crossfade path ``new_weight_even[1]`` to ``out_write_even_data[15]``, and
++0.942 ns as the least bank stage (R3 of ``bank_a3``).
 
 On the final global routes the limit repair found 11 slew and 4
 capacitance pins over, with its 15% margin, and left none. The routed limit
