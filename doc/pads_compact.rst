@@ -23,7 +23,7 @@ outside it.
 .. begin pad_table stamp
 
 The tables of this document were written by ``scripts/docs/pad_table.py`` from
-the routed layout of commit ``485a13e``.
+the routed layout of commit ``38189ca``.
 
 .. end pad_table stamp
 
@@ -185,48 +185,48 @@ package order, in ns.
 ===  =================  ============================================  ===========  ===========  ==========  =========  ==========  =========
 Pin  Signal             Budget at the pin                             Pad slow     Pad fast     Setup slow  Hold slow  Setup fast  Hold fast
 ===  =================  ============================================  ===========  ===========  ==========  =========  ==========  =========
-5    ``mute``           Asynchronous, one core period                 0.25 / 1.40  0.09 / 0.98  2.86        none       5.81        none
-6    ``i2s_drm_sdata``  In, 130.21 ns after bit clock                 0.19 / 1.33  0.07 / 0.96  188.65      3.91       192.00      1.61
-7    ``i2s_drm_lrclk``  In, 130.21 ns after bit clock                 0.20 / 1.35  0.08 / 0.96  183.81      3.76       189.91      1.56
-8    ``i2s_drm_bclk``   Clock, 325.52 ns                              0.12 / 1.23  0.05 / 0.92  clock       clock      clock       clock
-9    ``i2s_am_sdata``   In, 130.21 ns after bit clock                 0.28 / 1.43  0.10 / 0.98  190.44      2.44       192.78      0.95
-10   ``i2s_am_lrclk``   In, 130.21 ns after bit clock                 0.26 / 1.41  0.09 / 0.98  186.75      2.19       191.22      0.82
-11   ``i2s_am_bclk``    Clock, 325.52 ns                              0.14 / 1.27  0.06 / 0.94  clock       clock      clock       clock
-12   ``rst_n``          Asynchronous, one core period                 0.11 / 1.22  0.04 / 0.91  1.22        none       5.09        none
+5    ``mute``           Asynchronous, one core period                 0.28 / 1.43  0.09 / 0.98  1.96        none       5.40        none
+6    ``i2s_drm_sdata``  In, 130.21 ns after bit clock                 0.24 / 1.39  0.09 / 0.98  187.62      4.89       191.47      2.08
+7    ``i2s_drm_lrclk``  In, 130.21 ns after bit clock                 0.29 / 1.44  0.10 / 0.99  184.89      2.83       190.40      1.13
+8    ``i2s_drm_bclk``   Clock, 325.52 ns                              0.13 / 1.26  0.05 / 0.93  clock       clock      clock       clock
+9    ``i2s_am_sdata``   In, 130.21 ns after bit clock                 0.19 / 1.33  0.07 / 0.95  190.33      2.68       192.72      1.06
+10   ``i2s_am_lrclk``   In, 130.21 ns after bit clock                 0.22 / 1.37  0.09 / 0.97  187.67      2.89       191.58      1.14
+11   ``i2s_am_bclk``    Clock, 325.52 ns                              0.12 / 1.23  0.05 / 0.92  clock       clock      clock       clock
+12   ``rst_n``          Asynchronous, one core period                 0.11 / 1.23  0.05 / 0.92  0.85        none       5.25        none
 17   ``spi_sclk``       Clock, 100 ns                                 0.15 / 1.28  0.06 / 0.94  clock       clock      clock       clock
-18   ``spi_cs_n``       In, 40 ns after ``spi_sclk``                  0.13 / 1.25  0.05 / 0.92  53.06       5.13       56.55       2.44
-19   ``spi_mosi``       In, 40 ns after ``spi_sclk``                  0.21 / 1.36  0.08 / 0.96  50.97       5.51       55.55       2.38
-20   ``spi_miso``       Out, 45 ns before ``spi_sclk``                4.37 / 4.06  1.88 / 1.51  46.69       6.59       51.20       2.64
+18   ``spi_cs_n``       In, 40 ns after ``spi_sclk``                  0.13 / 1.25  0.05 / 0.93  56.17       2.60       57.80       1.44
+19   ``spi_mosi``       In, 40 ns after ``spi_sclk``                  0.19 / 1.33  0.07 / 0.95  54.40       3.19       57.12       1.30
+20   ``spi_miso``       Out, 45 ns before ``spi_sclk``                4.63 / 4.11  1.97 / 1.52  46.15       7.24       51.03       2.87
 21   ``test_mode``      Tied low                                      0.12 / 1.24  0.05 / 0.92  tied        tied       tied        tied
-22   ``scan_en``        Tied low                                      0.17 / 1.31  0.07 / 0.95  tied        tied       tied        tied
-25   ``scan_in[0]``     Idle, 0 ns to ``core_clk``                    0.23 / 1.38  0.08 / 0.97  2.18        none       5.56        none
-26   ``scan_in[1]``     Idle, 0 ns to ``core_clk``                    0.22 / 1.37  0.08 / 0.97  2.97        none       5.84        none
-27   ``scan_in[2]``     Idle, 0 ns to ``core_clk``                    0.18 / 1.31  0.07 / 0.95  2.26        none       5.57        none
-28   ``scan_in[3]``     Idle, 0 ns to ``core_clk``                    0.20 / 1.34  0.08 / 0.96  0.85        none       4.86        none
-29   ``scan_out[0]``    Idle, 20 ns from the register                 4.42 / 4.06  1.88 / 1.51  14.40       7.38       17.62       2.95
-30   ``scan_out[1]``    Idle, 20 ns from the register                 4.48 / 4.08  1.90 / 1.51  13.83       7.87       17.39       3.14
-31   ``scan_out[2]``    Idle, 20 ns from the register                 4.67 / 4.10  1.97 / 1.52  14.24       7.31       17.56       2.91
-32   ``scan_out[3]``    Idle, 20 ns from the register                 4.52 / 4.08  1.92 / 1.51  13.57       7.92       17.29       3.14
-33   ``out_data[0]``    Out, 15 ns before and 3 ns after ``out_clk``  4.28 / 4.05  1.83 / 1.49  2.13        3.57       2.09        4.54
-34   ``out_data[1]``    Out, 15 ns before and 3 ns after ``out_clk``  4.27 / 4.05  1.82 / 1.49  2.03        3.65       2.03        4.58
-35   ``out_data[2]``    Out, 15 ns before and 3 ns after ``out_clk``  4.27 / 4.05  1.82 / 1.49  2.04        3.65       2.03        4.58
-36   ``out_data[3]``    Out, 15 ns before and 3 ns after ``out_clk``  4.27 / 4.05  1.82 / 1.49  2.04        3.64       2.04        4.58
-37   ``out_data[4]``    Out, 15 ns before and 3 ns after ``out_clk``  4.27 / 4.05  1.82 / 1.49  1.99        3.68       2.00        4.60
-38   ``out_data[5]``    Out, 15 ns before and 3 ns after ``out_clk``  4.26 / 4.05  1.82 / 1.49  1.98        3.70       2.00        4.61
-39   ``out_data[6]``    Out, 15 ns before and 3 ns after ``out_clk``  4.27 / 4.05  1.82 / 1.49  2.12        3.58       2.08        4.55
-42   ``out_data[7]``    Out, 15 ns before and 3 ns after ``out_clk``  4.26 / 4.05  1.82 / 1.49  2.13        3.58       2.08        4.54
-43   ``out_data[8]``    Out, 15 ns before and 3 ns after ``out_clk``  4.26 / 4.05  1.82 / 1.49  2.19        3.73       2.09        4.64
-44   ``out_data[9]``    Out, 15 ns before and 3 ns after ``out_clk``  4.27 / 4.05  1.82 / 1.49  2.19        3.72       2.09        4.63
-45   ``out_data[10]``   Out, 15 ns before and 3 ns after ``out_clk``  4.27 / 4.05  1.82 / 1.49  2.18        3.73       2.09        4.64
-46   ``out_data[11]``   Out, 15 ns before and 3 ns after ``out_clk``  4.27 / 4.05  1.82 / 1.49  2.48        3.89       2.23        4.70
-47   ``out_data[12]``   Out, 15 ns before and 3 ns after ``out_clk``  4.27 / 4.05  1.82 / 1.49  2.48        3.89       2.23        4.70
-48   ``out_data[13]``   Out, 15 ns before and 3 ns after ``out_clk``  4.27 / 4.05  1.82 / 1.49  2.49        3.92       2.23        4.72
-49   ``out_sel``        Out, 15 ns before and 3 ns after ``out_clk``  4.27 / 4.05  1.83 / 1.49  2.49        3.92       2.23        4.72
-50   ``out_strobe``     Out, 15 ns before and 3 ns after ``out_clk``  4.28 / 4.05  1.83 / 1.49  2.47        3.93       2.22        4.72
-51   ``out_clk``        Forwarded clock                               4.79 / 4.12  2.01 / 1.52  clock       clock      clock       clock
-54   ``flag_irq``       Out, 20 ns from the register                  4.50 / 4.08  1.91 / 1.51  14.50       none       17.65       none
-55   ``flag_overload``  Out, 20 ns from the register                  4.48 / 4.07  1.91 / 1.51  14.09       none       17.49       none
-57   ``clk_core``       Clock, 8.6806 ns                              0.15 / 1.29  0.06 / 0.94  clock       clock      clock       clock
+22   ``scan_en``        Tied low                                      0.19 / 1.33  0.07 / 0.95  tied        tied       tied        tied
+25   ``scan_in[0]``     Idle, 0 ns to ``core_clk``                    0.25 / 1.40  0.09 / 0.97  2.63        none       5.58        none
+26   ``scan_in[1]``     Idle, 0 ns to ``core_clk``                    0.22 / 1.37  0.08 / 0.96  2.73        none       5.71        none
+27   ``scan_in[2]``     Idle, 0 ns to ``core_clk``                    0.19 / 1.33  0.07 / 0.95  1.77        none       5.33        none
+28   ``scan_in[3]``     Idle, 0 ns to ``core_clk``                    0.23 / 1.38  0.09 / 0.97  1.96        none       5.47        none
+29   ``scan_out[0]``    Idle, 20 ns from the register                 4.67 / 4.10  1.97 / 1.52  13.66       7.76       17.33       3.09
+30   ``scan_out[1]``    Idle, 20 ns from the register                 4.54 / 4.08  1.93 / 1.51  13.99       7.65       17.46       3.04
+31   ``scan_out[2]``    Idle, 20 ns from the register                 4.45 / 4.07  1.90 / 1.51  14.61       7.17       17.70       2.86
+32   ``scan_out[3]``    Idle, 20 ns from the register                 4.50 / 4.08  1.91 / 1.51  14.29       7.40       17.56       2.95
+33   ``out_data[0]``    Out, 15 ns before and 3 ns after ``out_clk``  4.27 / 4.05  1.82 / 1.49  1.66        4.01       1.87        4.73
+34   ``out_data[1]``    Out, 15 ns before and 3 ns after ``out_clk``  4.26 / 4.05  1.82 / 1.49  1.67        4.01       1.87        4.73
+35   ``out_data[2]``    Out, 15 ns before and 3 ns after ``out_clk``  4.26 / 4.05  1.82 / 1.49  1.65        4.03       1.85        4.75
+36   ``out_data[3]``    Out, 15 ns before and 3 ns after ``out_clk``  4.26 / 4.05  1.82 / 1.49  1.65        4.03       1.85        4.75
+37   ``out_data[4]``    Out, 15 ns before and 3 ns after ``out_clk``  4.26 / 4.05  1.82 / 1.49  1.65        4.03       1.85        4.75
+38   ``out_data[5]``    Out, 15 ns before and 3 ns after ``out_clk``  4.26 / 4.05  1.82 / 1.49  1.66        4.05       1.88        4.75
+39   ``out_data[6]``    Out, 15 ns before and 3 ns after ``out_clk``  4.26 / 4.05  1.82 / 1.49  1.64        4.07       1.87        4.75
+42   ``out_data[7]``    Out, 15 ns before and 3 ns after ``out_clk``  4.72 / 4.11  1.98 / 1.52  0.92        4.65       1.61        5.00
+43   ``out_data[8]``    Out, 15 ns before and 3 ns after ``out_clk``  4.27 / 4.05  1.82 / 1.49  1.83        4.26       1.95        4.84
+44   ``out_data[9]``    Out, 15 ns before and 3 ns after ``out_clk``  4.26 / 4.05  1.82 / 1.49  1.84        4.25       1.96        4.84
+45   ``out_data[10]``   Out, 15 ns before and 3 ns after ``out_clk``  4.26 / 4.05  1.82 / 1.49  1.78        4.30       1.95        4.85
+46   ``out_data[11]``   Out, 15 ns before and 3 ns after ``out_clk``  4.27 / 4.05  1.82 / 1.49  2.07        4.38       2.07        4.89
+47   ``out_data[12]``   Out, 15 ns before and 3 ns after ``out_clk``  4.27 / 4.05  1.82 / 1.49  2.08        4.38       2.08        4.88
+48   ``out_data[13]``   Out, 15 ns before and 3 ns after ``out_clk``  4.27 / 4.05  1.82 / 1.49  2.08        4.38       2.08        4.88
+49   ``out_sel``        Out, 15 ns before and 3 ns after ``out_clk``  4.27 / 4.05  1.83 / 1.49  2.07        4.38       2.08        4.88
+50   ``out_strobe``     Out, 15 ns before and 3 ns after ``out_clk``  4.26 / 4.05  1.82 / 1.49  2.07        4.39       2.07        4.89
+51   ``out_clk``        Forwarded clock                               4.57 / 4.09  1.93 / 1.51  clock       clock      clock       clock
+54   ``flag_irq``       Out, 20 ns from the register                  4.50 / 4.08  1.92 / 1.51  14.53       none       17.67       none
+55   ``flag_overload``  Out, 20 ns from the register                  4.68 / 4.10  1.97 / 1.52  13.46       none       17.26       none
+57   ``clk_core``       Clock, 8.6806 ns                              0.13 / 1.25  0.05 / 0.93  clock       clock      clock       clock
 ===  =================  ============================================  ===========  ===========  ==========  =========  ==========  =========
 
 .. end pad_table timing
@@ -238,8 +238,8 @@ The worst pin of each check at each corner is listed below.
 ======  ===============  ==========  ================  =========
 Corner  Worst setup pin  Setup (ns)  Worst hold pin    Hold (ns)
 ======  ===============  ==========  ================  =========
-slow    ``scan_in[3]``   0.85        ``i2s_am_lrclk``  2.19
-fast    ``out_data[5]``  2.00        ``i2s_am_lrclk``  0.82
+slow    ``rst_n``        0.85        ``spi_cs_n``      2.60
+fast    ``out_data[7]``  1.61        ``i2s_am_sdata``  1.06
 ======  ===============  ==========  ================  =========
 
 .. end pad_table worst
@@ -320,15 +320,15 @@ at its worst pin. What is left of each budget is given below.
 Interface      Check         Worst pin          At the pins (ns)  Package (ns)  Left (ns)
 =============  ============  =================  ================  ============  =========
 SPI input      Board budget  ``spi_cs_n``       40.000            0.000         40.000
-               Hold slack    ``spi_mosi``       2.381             0.004         2.377
+               Hold slack    ``spi_mosi``       1.302             0.004         1.298
 SPI output     Board budget  ``spi_miso``       45.000            0.191         44.809
-               Hold slack    ``spi_miso``       2.642             0.000         2.642
+               Hold slack    ``spi_miso``       2.868             0.000         2.868
 I2S AM input   Board budget  ``i2s_am_lrclk``   130.208           0.000         130.208
-               Hold slack    ``i2s_am_lrclk``   0.821             0.004         0.817
+               Hold slack    ``i2s_am_sdata``   1.062             0.004         1.059
 I2S DRM input  Board budget  ``i2s_drm_sdata``  130.208           0.004         130.204
-               Hold slack    ``i2s_drm_lrclk``  1.562             0.000         1.562
-Output bus     Setup slack   ``out_data[5]``    1.979             0.000         1.979
-               Hold slack    ``out_data[7]``    3.582             0.022         3.560
+               Hold slack    ``i2s_drm_lrclk``  1.135             0.000         1.135
+Output bus     Setup slack   ``out_data[7]``    0.921             0.000         0.921
+               Hold slack    ``out_data[0]``    4.005             0.000         4.005
 =============  ============  =================  ================  ============  =========
 
 .. end pad_table budgets
@@ -351,22 +351,22 @@ corners, in ns.
 ===  ================  =====  =================  ===========  =========  ====================  ==============  =============
 Pin  Signal            Side   Slots from centre  Length (mm)  Lead (ns)  Skew to out_clk (ns)  Setup at board  Hold at board
 ===  ================  =====  =================  ===========  =========  ====================  ==============  =============
-33   ``out_data[0]``   east   7.5                6.00         0.154      0.011                 2.08            3.58
-34   ``out_data[1]``   east   6.5                5.79         0.149      0.005                 2.02            3.66
-35   ``out_data[2]``   east   5.5                5.57         0.143      −0.000                2.03            3.65
-36   ``out_data[3]``   east   4.5                5.36         0.138      −0.006                2.04            3.63
-37   ``out_data[4]``   east   3.5                5.14         0.132      −0.011                2.00            3.67
-38   ``out_data[5]``   east   2.5                4.93         0.127      −0.017                2.00            3.68
-39   ``out_data[6]``   east   1.5                4.71         0.121      −0.022                2.09            3.56
-42   ``out_data[7]``   east   1.5                4.71         0.121      −0.022                2.09            3.56
-43   ``out_data[8]``   east   2.5                4.93         0.127      −0.017                2.10            3.71
-44   ``out_data[9]``   east   3.5                5.14         0.132      −0.011                2.10            3.71
-45   ``out_data[10]``  east   4.5                5.36         0.138      −0.006                2.09            3.73
-46   ``out_data[11]``  east   5.5                5.57         0.143      0.000                 2.23            3.89
-47   ``out_data[12]``  east   6.5                5.79         0.149      0.005                 2.22            3.89
-48   ``out_data[13]``  east   7.5                6.00         0.154      0.011                 2.22            3.93
-49   ``out_sel``       north  7.5                6.00         0.154      0.011                 2.22            3.93
-50   ``out_strobe``    north  6.5                5.79         0.149      0.005                 2.22            3.93
+33   ``out_data[0]``   east   7.5                6.00         0.154      0.011                 1.65            4.02
+34   ``out_data[1]``   east   6.5                5.79         0.149      0.006                 1.66            4.02
+35   ``out_data[2]``   east   5.5                5.57         0.143      0.000                 1.65            4.03
+36   ``out_data[3]``   east   4.5                5.36         0.138      −0.005                1.66            4.03
+37   ``out_data[4]``   east   3.5                5.14         0.132      −0.011                1.66            4.02
+38   ``out_data[5]``   east   2.5                4.93         0.127      −0.016                1.68            4.04
+39   ``out_data[6]``   east   1.5                4.71         0.121      −0.022                1.66            4.05
+42   ``out_data[7]``   east   1.5                4.71         0.121      −0.022                0.94            4.62
+43   ``out_data[8]``   east   2.5                4.93         0.127      −0.016                1.84            4.24
+44   ``out_data[9]``   east   3.5                5.14         0.132      −0.011                1.85            4.24
+45   ``out_data[10]``  east   4.5                5.36         0.138      −0.005                1.79            4.30
+46   ``out_data[11]``  east   5.5                5.57         0.143      0.000                 2.07            4.38
+47   ``out_data[12]``  east   6.5                5.79         0.149      0.006                 2.07            4.38
+48   ``out_data[13]``  east   7.5                6.00         0.154      0.011                 2.07            4.39
+49   ``out_sel``       north  7.5                6.00         0.154      0.011                 2.06            4.39
+50   ``out_strobe``    north  6.5                5.79         0.149      0.006                 2.06            4.40
 51   ``out_clk``       north  5.5                5.57         0.143      reference
 ===  ================  =====  =================  ===========  =========  ====================  ==============  =============
 
