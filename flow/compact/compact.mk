@@ -28,7 +28,8 @@ $(COMPACT_LAYOUT)/final.odb: $(COMPACT_LAYOUT)/final.def scripts/write_odb.tcl
 	LAYOUT_DEF=$< LAYOUT_ODB=$@ openroad -exit -no_splash -threads $(COMPACT_THREADS) scripts/write_odb.tcl \
 		> $(COMPACT_LAYOUT)/write_odb.log 2>&1 || (tail -20 $(COMPACT_LAYOUT)/write_odb.log; exit 1)
 
-# Seal ring and fill as in the release
+# Seal ring and fill as in the release, with the denser GatPoly fill, since
+# the smaller die's cells alone leave the global GatPoly density under 15%
 $(COMPACT_LAYOUT)/final.gds: $(COMPACT_FINAL_DONE) scripts/fill/fill.py
 	mkdir -p $(COMPACT_LAYOUT)
 	die=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $(COMPACT_RESULTS)/6_final.def); \
@@ -40,7 +41,7 @@ $(COMPACT_LAYOUT)/final.gds: $(COMPACT_FINAL_DONE) scripts/fill/fill.py
 	@if grep -q "ERROR" $(COMPACT_LAYOUT)/filler.log || [ ! -s $(COMPACT_LAYOUT)/top_filled.gds ]; then \
 		cat $(COMPACT_LAYOUT)/filler.log; exit 1; fi
 	$(FILL_PYTHON) scripts/fill/fill.py --input $(COMPACT_LAYOUT)/top_filled.gds --output $(COMPACT_LAYOUT)/filled.gds \
-		--threads $(COMPACT_THREADS) --report $(COMPACT_LAYOUT)/fill_windows.txt > $(COMPACT_LAYOUT)/fill.log 2>&1 \
+		--dense-poly --threads $(COMPACT_THREADS) --report $(COMPACT_LAYOUT)/fill_windows.txt > $(COMPACT_LAYOUT)/fill.log 2>&1 \
 		|| (tail -20 $(COMPACT_LAYOUT)/fill.log; exit 1)
 	mv $(COMPACT_LAYOUT)/filled.gds $@
 

@@ -94,6 +94,16 @@ def patterns():
         ("FILL_POLY_L", GATPOLY_FILL, 2.0, 4.0, 2.8, 4.8, POLY_SPACE),
         ("FILL_POLY_S", GATPOLY_FILL, 1.0, 2.0, 1.8, 2.8, POLY_SPACE),
     ]
+
+    # A die whose cells hold less GatPoly for their area needs more fill
+    # to reach the 15% global minimum. Its Activ fill is large squares alone,
+    # in columns 9.9 um apart, which leaves room for 4.2 um GatPoly bars, and
+    # the smallest bars the rules allow go into the gaps that the others
+    # leave.
+    if state.get("dense_poly"):
+        result["ACTIV"] = [("FILL_ACTIV_L", ACTIV_FILL, 3.4, 3.4, 9.9, 5.0, 1.6)]
+        result["POLY"].insert(0, ("FILL_POLY_W", GATPOLY_FILL, 4.2, 4.0, 5.0, 4.8, POLY_SPACE))
+        result["POLY"].append(("FILL_POLY_T", GATPOLY_FILL, 0.7, 1.4, 1.5, 2.2, POLY_SPACE))
     return result
 
 
@@ -104,7 +114,8 @@ def patterns():
 state = {}
 
 
-def start_worker(path, inner_polygons):
+def start_worker(path, inner_polygons, dense_poly):
+    state["dense_poly"] = dense_poly
     layout = db.Layout()
     layout.read(path)
     state["layout"] = layout
@@ -289,9 +300,12 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--report", default=None)
+    parser.add_argument("--dense-poly", action="store_true",
+                        help="wider Activ fill columns with wider GatPoly bars between them, and the smallest bars last")
     parser.add_argument("--fault", choices=["close_pair"], default=None,
                         help="a deliberate bad fill for the check's own test: one extra shape 0.30 um from another")
     args = parser.parse_args()
+    state["dense_poly"] = args.dense_poly
     start = time.time()
 
     layout = db.Layout()
@@ -324,7 +338,7 @@ def main():
     coverage = {}
     sizes = {name: (width, height) for passes in patterns().values() for name, _layer, width, height, *_steps in passes}
     groups = {name: group for group, passes in patterns().items() for name, *_rest in passes}
-    with multiprocessing.Pool(args.threads, start_worker, (args.input, inner_polygons)) as pool:
+    with multiprocessing.Pool(args.threads, start_worker, (args.input, inner_polygons, args.dense_poly)) as pool:
         for tile_box, result, tile_allowed, tile_drawn in pool.imap_unordered(fill_tile, tiles, chunksize=4):
             tile_area = dict(tile_drawn)
             for name, points in result.items():
