@@ -32,6 +32,9 @@ compact-1     compact layout, routed, GDS     +0.63 (2)    0.0         +0.06 (2)
 compact-so-1  sign-off of compact-1, stopped  see record   see record  see record  0          not run      85,522   ``compact-so-1.rst``
 compact-2     compact layout, both fixes      +0.29 (2)    0.0         +0.06 (2)   0          0 (router)   85,058   ``compact-2.rst``
 compact-so-2  sign-off of compact-2, cut off  +0.099       0.0         +0.058      0          cut off      85,058   ``compact-so-2.rst``
+compact-3     third compact layout, 38189ca   +0.54 (2)    0.0         +0.08 (2)   0          0 (router)   84,144   ``compact-3.rst``
+compact-so-3  first compact-3, stopped        see record   see record  see record  0          not run      84,702   ``compact-so-4.rst``
+compact-so-4  sign-off of compact-3           +0.650       0.0         +0.069      0          GFil.g       84,144   ``compact-so-4.rst``
 ============  ==============================  ===========  ==========  ==========  =========  ===========  =======  =================
 
 (1) Only the output bus, timed against the ideal forwarded clock; every

@@ -20,6 +20,29 @@ rochefort,setup_slack_ns,0.762642
 rochefort,synth_cells,65895
 rochefort,timed_endpoints,85668
 rochefort,wire_length_um,5.72003e+06
+rochefort-compact,bench_bank_conflicts,0
+rochefort-compact,bench_bank_read_cycles,5
+rochefort-compact,bench_bank_read_spread,0
+rochefort-compact,bench_bank_write_cycles,4
+rochefort-compact,bench_bank_write_spread,0
+rochefort-compact,bench_iteration_cycles,8427
+rochefort-compact,bench_iterations_per_hop,9
+rochefort-compact,cell_area_um2,1.22557e+06
+rochefort-compact,core_area_um2,3.57528e+06
+rochefort-compact,core_squareness_um,1.68
+rochefort-compact,die_area_um2,6.85099e+06
+rochefort-compact,die_squareness_um,0
+rochefort-compact,excepted_endpoints,18668
+rochefort-compact,exceptions,17
+rochefort-compact,hold_slack_ns,0.068808
+rochefort-compact,max_delays_ns,28.6806
+rochefort-compact,multicycles,4
+rochefort-compact,period_ns,8.6806
+rochefort-compact,power_mw,64.3941
+rochefort-compact,setup_slack_ns,0.650196
+rochefort-compact,synth_cells,66139
+rochefort-compact,timed_endpoints,86561
+rochefort-compact,wire_length_um,5.8593e+06
 rochefort-eco1,bench_bank_conflicts,0
 rochefort-eco1,bench_bank_read_cycles,5
 rochefort-eco1,bench_bank_read_spread,0
