@@ -193,9 +193,9 @@ twice. A review of the plan before the work found the cases D1 to D5, which
 were fixed in the plan. A second reviewer, who saw neither that plan's text nor
 release 1.0's floorplan, then worked concrete cases through the derivative's
 first routed layout (run compact-1) with timing and wire counts of its own, and
-found the cases F1 to F5. The case S1 came from the sign-off run of the
-second layout (run compact-so-2). The cases that hold are listed after the
-table.
+found the cases F1 to F5. The cases S1 and S2 came from the sign-off runs of
+the second and third layouts (runs compact-so-2 and compact-so-4). The cases
+that hold are listed after the table.
 
 ====  ====================================  ========  ====================================  ================
 ID    Failing case                          Severity  Fix                                   Covered by
@@ -253,11 +253,16 @@ F5    Signals route on Metal2 to Metal5,    low       None. Metal1 carries the r
 S1    Seven driver pins of compact-2 end    high      Limits are repaired once more on      run compact-3 (no
       over their capacitance limit after              the final global routes with a 15%    limit over on
       routing (worst 353.7 fF of 300 fF),             margin, and a stage on the routed     global routes,
-      on nets that global routing led                 database sizes up every driver        two drivers
+      on nets that global routing led                 database sizes up every driver        eight drivers
       round the crowded channel (2 to 5.5             still within 15% of a limit.          sized); sign-off
-      times their half-perimeter). The                                                      electrical
-      stage's limit repair ran before
-      timing repair and hold buffers.
+      times their half-perimeter). The                                                      electrical of
+      stage's limit repair ran before                                                       compact-so-4
+      timing repair and hold buffers.                                                       (28 of 28)
+S2    The derivative's global GatPoly       high      The fill script's denser GatPoly      fill report
+      density is 14.8%, under the kit's               mode, for the derivative alone,       (20.0%); the
+      15% minimum (DRC rule GFil.g in                 gives 20.0% with 38.4% Activ.         kit's density
+      compact-so-4).                                                                        deck; sign-off
+                                                                                            DRC
 ====  ====================================  ========  ====================================  ================
 
 The second review found these cases holding. The farthest bank, ``bank_a0``,

@@ -35,6 +35,7 @@ compact-so-2  sign-off of compact-2, cut off  +0.099       0.0         +0.058   
 compact-3     third compact layout, 38189ca   +0.54 (2)    0.0         +0.08 (2)   0          0 (router)   84,144   ``compact-3.rst``
 compact-so-3  first compact-3, stopped        see record   see record  see record  0          not run      84,702   ``compact-so-4.rst``
 compact-so-4  sign-off of compact-3           +0.650       0.0         +0.069      0          GFil.g       84,144   ``compact-so-4.rst``
+make-sign-1   make signoff, acef948, OOM      see record   see record  see record  0          see record   n/a      ``make-signoff-1.rst``
 ============  ==============================  ===========  ==========  ==========  =========  ===========  =======  =================
 
 (1) Only the output bus, timed against the ideal forwarded clock; every
