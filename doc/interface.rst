@@ -218,9 +218,11 @@ Addr    Name                    Access   Reset     Function
 0x01    ``CONTROL``             W        0         Bit 0 ``SOFT_RESET``, writing 1 starts a
                                                    16-cycle datapath reset, reads 0
 0x02    ``STATUS``              R/W1C    0         Bit 0 ``OVERLOAD``, bit 1 ``SLIP_AM``, bit 2
-                                                   ``SLIP_DRM``, bit 3 ``HOP``
+                                                   ``SLIP_DRM``, bit 3 ``HOP``, bit 4
+                                                   ``ITERATIONS_LOW`` (release 2.1)
 0x03    ``IRQ_ENABLE``          RW       0         Bits 3 to 0 enable the ``STATUS`` bits onto
-                                                   ``flag_irq``
+                                                   ``flag_irq``, bit 4 ``ITERATIONS_LOW``
+                                                   (release 2.1)
 0x04    ``ITERATIONS``          RW       NMAX      Iterations a block, clamped to NMAX on write
 0x05    ``CARRIER_LEVEL``       RW       12000     Carrier level, unsigned
 0x06    ``AM_DEPTH``            RW       52429     AM modulation depth, unsigned Q0.16 (0.8)
@@ -267,6 +269,9 @@ The writable registers store and read back values as follows:
   effect. ``OVERLOAD`` is set by a saturated composite or envelope (the
   specification, sections 4.2 and 4.8), ``SLIP_AM`` and ``SLIP_DRM`` by an
   underrun or a dropped frame, and ``HOP`` at each hop start, hop 0 included.
+  ``ITERATIONS_LOW`` (release 2.1) is described in section 6.2.
+* ``IRQ_ENABLE`` stores bits 3 to 0, and bit 4 in release 2.1. The other bits
+  are ignored and read 0.
 
 The read-only counters behave as follows:
 
@@ -279,7 +284,8 @@ The read-only counters behave as follows:
   specification, section 3) since the datapath reset.
 * ``HOP_COUNT`` reads n during hop n.
 
-Release 1.0 has no registers at 0x19 and 0x1A, which read 0 there.
+Release 1.0 has no registers at 0x19 and 0x1A, which read 0 there. Releases
+1.0 to 2.0 have no bit 4 in ``STATUS`` and ``IRQ_ENABLE``, which reads 0 there.
 
 ``flag_overload`` follows ``STATUS.OVERLOAD``, and ``flag_irq`` is high while
 any bit of ``STATUS`` and ``IRQ_ENABLE`` is set in both. Both are registered in
@@ -335,6 +341,41 @@ of the new hop starts from 0 in that cycle. The following cases are defined:
   registers' outputs in that cycle. A request one cycle later returns the new
   value.
 
+
+6.2 Short hops (release 2.1)
+----------------------------
+
+``STATUS`` bit 4, ``ITERATIONS_LOW``, tells the host that a hop completed fewer
+than the eight iterations of the specification, section 4, which otherwise
+shows only as a count in ``ITERATIONS_DONE``. It is set as follows:
+
+* The bit is set at a hop start at which ``ITERATIONS_DONE`` loads a count
+  below 8, if the hop that has just ended loaded a block. It is set in the same
+  cycle as ``HOP``, one cycle after ``ITERATIONS_DONE`` takes the new count.
+* Hop 0 after a datapath reset (pin reset or soft reset) loads no block. The
+  hop start that ends it therefore never sets the bit, whatever it loads, and
+  neither does the hop start of the reset state itself. The state that marks a
+  loaded block is the hop index of the hop timer, which every datapath reset
+  clears and which stops at 3, so it does not wrap with ``HOP_COUNT``.
+* With ``ITERATIONS`` set to 0 to 7 the bit is therefore set at every hop start
+  from the end of hop 1 on. With ``ITERATIONS`` at NMAX it is never set in
+  steady operation, before or after a soft reset, because every hop then
+  completes at least eight iterations.
+* A write of 1 to bit 4 clears it. A set in the cycle of a clearing write wins,
+  as for the other bits, so no short hop is lost. Writing 0 has no effect.
+
+``IRQ_ENABLE`` bit 4 enables ``ITERATIONS_LOW`` onto ``flag_irq``, which is
+then high one cycle after both bits are set. ``flag_overload`` is unchanged.
+Both new bits are cleared by the pin reset alone and kept by the soft reset, as
+the other bits of the two registers are. Bits 15 to 5 of both registers read 0.
+A read whose request reaches the core in the cycle of the set returns the value
+from before it, as for the other registers. Every other register, output and
+figure is as in release 2.0.
+
+Both bits are held by spare scan flops of release 2.0 on the free-running core
+clock, with the write enable as a feedback multiplexer, so that release 2.1
+changes only the metal layers. Their behaviour at the pins is that of the other
+bits of the two registers.
 
 7. Output bus
 =============
@@ -408,7 +449,8 @@ missing frames by the FIFO rules of the specification, section 4.2.
 -------------
 
 ``rst_n`` low asynchronously resets all flops of the chip. It clears the
-register file to its reset values, the datapath, the SPI frame logic with its
+register file to its reset values (in release 2.1 bit 4 of ``STATUS`` and
+``IRQ_ENABLE`` included), the datapath, the SPI frame logic with its
 held registers and toggles, and both I2S receivers. Each domain leaves reset on
 its clock, as follows:
 
@@ -447,7 +489,8 @@ datapath then restarts from the first-block state of the specification, section
 
 The soft reset keeps the following:
 
-* the registers 0x00 to 0x0C, ``STATUS`` included
+* the registers 0x00 to 0x0C, ``STATUS`` included (in release 2.1 also bit 4
+  of ``STATUS`` and of ``IRQ_ENABLE``)
 * the SPI side and the core's SPI synchronizers, edge detect and read holding
   register (a frame in progress completes)
 * the soft reset counter
