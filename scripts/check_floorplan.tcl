@@ -438,8 +438,15 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
 # outside every halo and the keep-out, with each gate input and each flop's
 # data input on a spare tie cell and no gate output read. Without it the
 # layout must hold no spare cell.
+#
+# FLOORPLAN_SPARES_USED names the spares that a metal-only change has wired
+# in. Each of those must read no tie and drive a load (a flop through its data
+# input alone), and every other spare is held to the rules above.
 set spare_roles {inv_0 inv_1 nand_0 nand_1 nor_0 nor_1 aoi mux xor buf flop}
 set expect_spares [expr {[info exists ::env(FLOORPLAN_SPARES)] && $::env(FLOORPLAN_SPARES)}]
+set spares_used {}
+if {[info exists ::env(FLOORPLAN_SPARES_USED)]} { set spares_used $::env(FLOORPLAN_SPARES_USED) }
+set spares_seen {}
 set halo 20.0
 if {[info exists setting(MACRO_PLACE_HALO)]} { set halo [lindex $setting(MACRO_PLACE_HALO) 0] }
 
@@ -472,6 +479,9 @@ foreach inst [$block getInsts] {
     incr spare_count
     lappend cluster_roles($cluster) $role
 
+    set is_used [expr {[lsearch -exact $spares_used [$inst getName]] >= 0}]
+    if {$is_used} { lappend spares_seen [$inst getName] }
+    set drives 0
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ne "SIGNAL"} continue
@@ -480,7 +490,9 @@ foreach inst [$block getInsts] {
         if {[$iterm isOutputSignal]} {
             if {$role eq "flop" || $net eq "NULL"} continue
             foreach load [$net getITerms] {
-                if {$load ne $iterm} {
+                if {$load eq $iterm} continue
+                incr drives
+                if {!$is_used} {
                     fail "[$inst getName]/$pin drives [[$load getInst] getName]/[[$load getMTerm] getName]"
                 }
             }
@@ -499,8 +511,19 @@ foreach inst [$block getInsts] {
                 }
             }
         }
-        if {!$tied} { fail "[$inst getName]/$pin is not on a spare tie cell" }
+        if {!$tied && !$is_used} { fail "[$inst getName]/$pin is not on a spare tie cell" }
+        if {$tied && $is_used} { fail "[$inst getName]/$pin is used by the change and still on a tie cell" }
+        if {$net eq "NULL"} { fail "[$inst getName]/$pin is open" }
     }
+    if {$is_used && $role ne "flop" && !$drives} {
+        fail "[$inst getName] is used by the change and drives nothing"
+    }
+}
+foreach name $spares_used {
+    if {[lsearch -exact $spares_seen $name] < 0} { fail "used spare $name is not in the layout" }
+}
+if {[llength $spares_used]} {
+    puts "spare cells used by the change: [llength $spares_seen]"
 }
 if {$expect_spares} {
     foreach cluster [lsort [array names cluster_roles]] {
