@@ -4,6 +4,7 @@
 # ============================================================================
 #
 # Usage: tools/equivalence.sh NETLIST STAGES_DIR WORK_DIR RTL_FILES...
+# EQUIVALENCE_BUDGET_S sets eqcheck's wall budget (600 s unless set).
 set -euo pipefail
 
 netlist=$1
@@ -95,7 +96,7 @@ control_rule: off
 constants: {scan_en: 0, test_mode: 0}
 hints: ['in/stages']
 threads: 4
-budget_wall_s: 600
+budget_wall_s: ${EQUIVALENCE_BUDGET_S:-600}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 YAML
