@@ -13,6 +13,9 @@ include eco/eco.mk
 include tools/eco.mk
 include tools/compact.mk
 include flow/compact/compact.mk
+include eco/eco2/eco2.mk
+include tools/eco2_flow.mk
+include tools/eco2.mk
 
 .PHONY: synth floorplan placed cts routed layout layout-reports timing ci signoff check-floorplan check-constraints early images equivalence
 
@@ -117,6 +120,10 @@ ci:
 	$(MAKE) --no-print-directory eco-sources || exit 1; \
 	signoff run signoff/rochefort-eco1.toml --only lock,design --out $(BUILD)/signoff/ci-eco1 || exit 1; \
 	echo "ci: ECO 1 signoff lock and design took $$(( $$(date +%s) - start )) s"; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco2-sources || exit 1; \
+	signoff run signoff/rochefort-eco2.toml --only lock,design --out $(BUILD)/signoff/ci-eco2 || exit 1; \
+	echo "ci: ECO 2 signoff lock and design took $$(( $$(date +%s) - start )) s"; \
 	for step in $(CI_STEPS); do \
 		start=$$(date +%s); \
 		$(MAKE) --no-print-directory $$step || exit 1; \
@@ -126,29 +133,49 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# Release 1.0, ECO 1 and the compact derivative are signed off one after the
-# other. A release run and the derivative's run side by side, with a layout
-# beside them, ran out of the machine's 47 GB (run make-signoff-1). The
-# derivative is laid out beside the release runs, after the patched sources
-# and their synthesis that both read.
+# The four layouts come first, in two chains side by side: release 1.0 and
+# ECO 1, then the derivative (release 2.0) and ECO 2 on it. A layout beside
+# two sign-off runs ran out of the machine's 47 GB (run make-signoff-1). The
+# sign-off runs then go in two lanes, each run started only when the other
+# lane's run has left its high-memory phase (scripts/signoff_lanes.sh), and
+# the own scripts of both pairs follow side by side.
+SIGNOFF_LANES = "rochefort rochefort-eco1" "rochefort-compact rochefort-eco2"
+
 signoff:
-	$(MAKE) --no-print-directory eco-sources eco-synth
+	$(MAKE) --no-print-directory eco-sources eco-synth eco2-sources eco2-synth
 	status=0; \
-	$(MAKE) --no-print-directory compact-layout compact-views > $(BUILD)/make-compact.log 2>&1 & compact=$$!; \
-	$(MAKE) --no-print-directory release-signoff RELEASE_ONLY=1 || status=1; \
+	$(MAKE) --no-print-directory layout views eco-layout eco-frozen eco-views RELEASE_ONLY=1 \
+		> $(BUILD)/make-layouts-release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory compact-layout compact-views eco2-layout eco2-views \
+		> $(BUILD)/make-layouts-compact.log 2>&1 & compact=$$!; \
+	wait $$release || status=1; \
 	wait $$compact || status=1; \
-	cat $(BUILD)/make-compact.log; \
-	$(MAKE) --no-print-directory compact-signoff || status=1; \
+	cat $(BUILD)/make-layouts-release.log $(BUILD)/make-layouts-compact.log; \
+	if [ $$status = 0 ]; then \
+		SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_lanes.sh $(BUILD) $(SIGNOFF_LANES) || status=1; \
+	fi; \
+	$(MAKE) -k --no-print-directory release-checks RELEASE_ONLY=1 > $(BUILD)/make-checks-release.log 2>&1 & release=$$!; \
+	$(MAKE) -k --no-print-directory compact-checks eco2-checks > $(BUILD)/make-checks-compact.log 2>&1 & compact=$$!; \
+	wait $$release || status=1; \
+	wait $$compact || status=1; \
+	cat $(BUILD)/make-checks-release.log $(BUILD)/make-checks-compact.log; \
 	exit $$status
 
-.PHONY: release-signoff
+.PHONY: release-signoff release-checks
 
+# Release 1.0 and ECO 1 alone, one after the other
 release-signoff: layout views eco-sources eco-layout eco-frozen eco-views
 	status=0; \
 	signoff run signoff/rochefort.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-release.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff-release.log; \
 	signoff run signoff/rochefort-eco1.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-eco1.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff-eco1.log; \
+	$(MAKE) -k --no-print-directory release-checks || status=1; \
+	exit $$status
+
+# Own scripts of release 1.0 and ECO 1, after their sign-off runs
+release-checks:
+	status=0; \
 	$(MAKE) -k --no-print-directory four_state four_state_fault four_state_final four_state_final_fault \
 		scan_shift_final scan_shift_final_fault check-floorplan em check-views layout-figures \
 		conflict_count conflict_count_fault || status=1; \

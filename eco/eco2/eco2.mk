@@ -184,7 +184,7 @@ eco2-checks: eco2-views
 	$(MAKE) -k --no-print-directory four_state_final four_state_final_fault scan_shift_final scan_shift_final_fault \
 		check-views layout-figures $(ECO2_CHECK_VARIABLES) || status=1; \
 	$(MAKE) -k --no-print-directory eco2-floorplan eco2-floorplan-fault eco2-em eco2-equivalence \
-		eco2-equivalence-fault || status=1; \
+		eco2-equivalence-fault eco2-mutants || status=1; \
 	exit $$status
 
 eco2-signoff: eco2-layout eco2-views eco2-sources
