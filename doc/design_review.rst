@@ -274,3 +274,53 @@ stage +6.36 ns. The keep-out holds no instance. The north row's 105 um east of
 keep-out. Its mesh estimate of the drop at the workload's power is 0.6% at the
 middle of the east edge, which has no core pad. Hold at the fast corner was
 not part of that review.
+
+
+3. ECO 2
+========
+
+The plan of ECO 2 (specification, section 15) was reviewed before the work,
+and the cases E1 to E5 were fixed in it. The case E6 came from the first
+sign-off equivalence run on the edited netlist (run eco2-edit-equiv).
+
+====  ====================================  ========  ====================================  ================
+ID    Failing case                          Severity  Fix                                   Covered by
+====  ====================================  ========  ====================================  ================
+E1    A loaded-block mark held on the       high      The mark is the hop index's upper     bench: the hop 0
+      register reset survives a soft                  bit, which every datapath reset       case after a
+      reset, so the end of hop 0 after a              clears and which stops at 3, so no    soft reset at
+      soft reset sets the bit at the                  wrap can mark hop 0 (interface        the built
+      built maximum; a mark taken from                specification, section 6.2).          maximum
+      the hop counter wraps at 65,536
+      hops (43.7 s).
+E2    A spare flop keeps the reset of its   high      Each new flop takes its register's    bench: pin, soft
+      neighbours, which may be the                    reset, the pin-only register reset,   and overlapping
+      datapath reset, and a soft reset                and the stage prints each flop's      resets, each
+      run that starts with the bits clear             reset net; the reset runs start with  starting with
+      can't see it.                                   both bit 4s set.                      both bits set
+E3    New bits behind the settings          medium    The patch writes both bits on the     sign-off
+      registers' clock gate can't map                 free-running clock with a feedback    equivalence of
+      onto a spare flop on the                        multiplexer, and the first ECO        the edited
+      free-running clock, and the spares              netlist goes through the sign-off     netlist (run
+      keep their names.                               equivalence before routing.           eco2-edit-equiv)
+E4    Four sign-offs two at a time take     medium    The layouts come first, and the       the whole make
+      about 40 minutes of layout and two              sign-off runs go in two lanes whose   signoff
+      rounds of about 127 minutes, with               starts are kept apart in memory
+      little margin for the shared cores,             (integration notes, section 9.4).
+      and make's order would start ECO
+      1's layout beside two sign-offs.
+E5    A GDS comparison that fails a build   low       The list of changed layers is a       the ECO's views
+      would be an own sign-off checker                hand-off view, and the documents say  (make
+      beside the frozen check.                        that the frozen check holds the base  eco2-views)
+                                                      layers in the database and that no
+                                                      check compares the GDS front-end
+                                                      layers.
+E6    The hop start register resets to 1,   high      The stage takes the flop's output as  sign-off
+      so its flop, which resets to 0,                 the complement and checks that the    equivalence of
+      holds the complement. A set term                register is one that resets to 1.     the edited
+      that reads the flop's output as the                                                   netlist (run
+      hop start sets the bit in every                                                       eco2-edit-equiv,
+      cycle of a short hop but its start,                                                   first attempt
+      and sign-off equivalence found no                                                     failed, second
+      partner for the new flop.                                                             passed)
+====  ====================================  ========  ====================================  ================

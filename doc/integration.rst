@@ -22,7 +22,8 @@ current density figures those of the project's own checks in the same run.
 Utilization, clock sinks and bank paths come from the project's own layout
 figures, written for the same layout after the run (its routed DEF is
 identical). The hand-off views of section 6 were also made after signoff-4 and
-are checked by their own script, not by that run.
+are checked by their own script, not by that run. Sections 7 to 9 cover
+releases 1.1 and 2.0 and name the runs of their own figures.
 
 
 2. Pads
@@ -473,6 +474,10 @@ typ_1p20V_25C       1.20 V, pads 3.3 V, 25 C          1.20 V, 25 C       Nominal
 fast_1p32V_m40C     1.32 V, pads 3.6 V, −40 C         1.32 V, −55 C      Minimum
 ==================  ================================  =================  ==========
 
+With these views, release 1.0 hands over the pad list (the Rochefort-CFR pad
+list and package timing), the floorplan note with each bank's read path (the
+specification, section 10.3) and these notes.
+
 
 6.2 Pins
 --------
@@ -580,13 +585,14 @@ Pins, pin order, pads, outline, supplies, clocks, resets and every other
 register are those of release 1.0, and the output bus is bit-exact with it.
 
 The change is a functional ECO on the routed release 1.0 database (the
-specification, section 13). A change in the metal layers alone is not
-possible on release 1.0, because that layout holds no spare cells. The ECO
-places its new cells with every released cell held in place, so no released
-cell moves, 137 released gates that lost their loads are removed, and only
-the nets whose pins changed, with their neighbours, are routed again. The
-scan chains keep their ports, and each chain gains 12 flops (2,120, 2,121,
-2,121 and 2,121 flops).
+specification, section 13). Its RTL, model and testbench changes are kept as
+patches, and its layout change is the scripted stage ``make eco-layout``. A
+change in the metal layers alone is not possible on release 1.0, because that
+layout holds no spare cells. The ECO places its new cells with every released
+cell held in place, so no released cell moves, 137 released gates that lost
+their loads are removed, and only the nets whose pins changed, with their
+neighbours, are routed again. The scan chains keep their ports, and each
+chain gains 12 flops (2,120, 2,121, 2,121 and 2,121 flops).
 
 ``make views`` writes the views of release 1.1 under ``build/eco1/views`` with
 the same names and checks as those of section 6, from the ECO's final
@@ -599,8 +605,10 @@ the new cells and their nets.
 ==============
 
 Release 2.0 is the compact derivative of release 1.1 (the specification,
-section 14). Its function, registers, pins, pin order, pad cells, supplies,
-clocks, resets, modes and constraints are those of release 1.1. The die is
+section 14). Its function, bit for bit from the locked RTL with ECO 1's
+patch, and its registers, pins, pin order, package, pad cells, supplies,
+clocks, resets, modes and constraints are those of release 1.1, and it meets
+every target of the specification. The die is
 2,617.44 um square (6.851 mm², 85% of release 1.0's), around a core of
 1,891.68 x 1,890.00 um from (362.88, 362.88) um, with the same 300 x 300 um
 keep-out at its south-west corner. The 16 pads of each side keep their order
@@ -611,6 +619,22 @@ west and east edges with their pins facing away from each other, north for
 (the specification, section 14.2). ``make views`` writes its views under
 ``build/compact/views`` with the same names and checks as those of section
 6, from ``build/compact/layout/final.odb``.
+
+The derivative is laid out anew from ECO 1's synthesized netlist with settings
+of its own (``flow/compact``). They include the release's and change the
+outline, the placement density and the spare cells, turn the hop buffer
+pairs' pins away from each other, hold each bank's output registers beside
+its pins, and repair the electrical limits again on the final global routes
+and on the routed database. The hop buffer pairs were turned because, facing
+each other as in release 1.0, the two incoming buffers opened into one channel
+that the core's edge closed, and its mouth stayed above the global router's
+share at 200 um and at 240 um (run compact-3). The core starts at 66.5% utilization, which
+replaces the specification's 53% for this derivative, because 53% can't hold
+on a die 15% smaller.
+
+The pad list of release 2.0 is given in the Rochefort-CFR release 2.0 pad list
+and package timing. Its floorplan note with each bank's read path is the
+specification, section 14.3.
 
 8.1 Spare cells
 ---------------
@@ -646,5 +670,209 @@ feeds the next flop's scan input, so its clock, reset and scan connections
 stay. The four scan chains hold the spare flops and are 2,135, 2,136, 2,135
 and 2,136 flops long. The floorplan check (``make
 compact-check-floorplan-routed``) fails on a spare gate that drives a load
-or an input that is not tied, so it must be relaxed for the cells that a
-change puts to use.
+or an input that is not tied. A change names the spares it puts to use, and
+the check holds those to the opposite rule and every other spare to this one
+(``make eco2-floorplan``, section 10).
+
+
+8.2 Figures against release 1.1
+-------------------------------
+
+The pictures below show release 1.0 (2,839.20 um die) and release 2.0
+(2,617.44 um die) at the same size.
+
+.. image:: images/layout.png
+   :width: 300
+   :alt: Release 1.0 layout
+
+.. image:: images/layout_compact.png
+   :width: 300
+   :alt: Release 2.0 layout
+
+The figures of release 2.0 against release 1.1 are listed below. Release
+1.1's come from run eco1-so-3 (commit a508b8f), and release 2.0's from the
+layout of run compact-3 (commit 38189ca) and its sign-off run compact-so-4.
+
+=====================================  ===================  ===================
+Figure                                 Release 1.1          Release 2.0
+=====================================  ===================  ===================
+Die                                    2,839.20 um square   2,617.44 um square
+Die area                               8,061,057 um²        6,850,992 um²
+Core                                   2,113.44 x           1,891.68 x
+                                       2,113.02 um          1,890.00 um
+Starting utilization                   52.78%               66.46%
+Utilization after layout               56.39%               70.8%
+Setup, func, slow                      +0.755 ns            +0.650 ns
+Hold, func, fast                       +0.094 ns            +0.069 ns
+Setup, scan shift, slow                +12.718 ns           +13.022 ns
+Hold, scan shift, fast                 +0.057 ns            +0.069 ns
+Setup, scan capture, slow              +11.659 ns           +13.022 ns
+Hold, scan capture, fast               +0.057 ns            +0.069 ns
+Slew, capacitance, fanout limits       met                  met
+Static IR drop, VDD / VSS              0.73% / 0.70%        0.81% / 0.69%
+Power, typical corner, workload        64.3 mW              64.4 mW
+Cells and diodes after layout          84,454               84,144
+Wire length, routed                    5,752,149 um         5,864,645 um
+Spare cells                            none                 649 in 59 clusters
+Scan chains (flops)                    2,120 to 2,121       2,135 to 2,136
+=====================================  ===================  ===================
+
+
+8.3 Fill and design rules
+-------------------------
+
+The derivative's cells hold less GatPoly for the die's area than release
+1.0's. With the release's fill the GatPoly density over the die came to 14.8%,
+under the kit's global minimum of 15% (rule ``GFil.g``, run compact-so-4). The
+fill script therefore has a denser GatPoly mode for the derivative (commit
+d0709f0). Its Activ fill keeps only the large squares, in columns 9.9 um
+apart, and GatPoly bars of 4.2 um and of 0.7 um join the passes. On the same
+layout this gives 20.0% GatPoly and 38.4% Activ over the die, with Activ
+between 34.8% and 41.4% in every 400 um window. Release 1.0's fill is
+unchanged, since the mode is off there.
+
+On the final GDS with the denser fill, the kit's DRC deck counts no marker,
+with the density rules (run release-3) and with its extra rules (run
+make-signoff-2). The 859 uncounted pad markers of section 4.3 are the same as
+in release 1.0.
+
+
+9. Release records
+==================
+
+Each release was signed off by a whole run of the sign-off command and then
+passed the command's release bars. The bars allow nothing open, compare the
+run's figures with the recorded ones and, for a design of over 10,000 cells,
+leave the kit's extra DRC rules out, which the whole run covers. The verdicts
+are listed below, and every run has a run record of its own.
+
+=======  ============  =======  ==================  ===========  =========  ==================
+Release  Sign-off run  Commit   Verdict             Release run  Tree       Verdict
+=======  ============  =======  ==================  ===========  =========  ==================
+1.0      signoff-5     85e418c  SIGNOFF PASS,       release-1    85e418c    SIGNOFF PASS,
+                                30 passed                                   31 passed
+1.1      eco1-so-3     a508b8f  SIGNOFF PASS,       release-2    5beebaf    SIGNOFF PASS,
+                                32 passed                                   33 passed
+2.0      compact-so-4  38189ca  29 passed, DRC      release-3    38189ca,   SIGNOFF PASS,
+                                failed on GFil.g                 fill of    31 passed
+                                                                 d0709f0
+=======  ============  =======  ==================  ===========  =========  ==================
+
+
+9.1 Release 1.0
+---------------
+
+``make signoff`` from a clean checkout of commit 85e418c (run signoff-5) gave
+SIGNOFF PASS with all 30 checks passing, and the release bars passed on the
+same tree (run release-1), with every figure of the record within 2%. The
+routed DEF (checksum c69075f3ec20) is rebuilt exactly by ``make`` from the
+locked RTL and the released scripts.
+
+
+9.2 Release 1.1
+---------------
+
+``make signoff`` from a clean checkout of commit a508b8f gave SIGNOFF PASS for
+release 1.0 and for ECO 1 (run eco1-so-3), and the release bars of ECO 1
+passed on the tree of commit 5beebaf (run release-2). The commits between the
+two add the clip count unit testbench and the equivalence of the ECO's routed
+netlist with the patched RTL to the ECO's own checks, and change no file that
+the layout or the sign-off configuration reads. The final DEF of ECO 1 has
+the checksum 771d6ba483bc.
+
+
+9.3 Release 2.0
+---------------
+
+The sign-off run compact-so-4 passed 29 checks, among them slack in every mode
+and corner, the electrical limits, LVS, IR drop, the bench, the gate-level
+runs and the fault check, with the spare cells in and no entry for them. It
+failed DRC on the global GatPoly density (section 8.3). On the GDS of the
+denser fill the release bars gave SIGNOFF PASS with 31 checks passing and the
+25 figures of the record within their bars (run release-3). The kit's extra
+DRC rules ran in compact-so-4 on the release's fill, where only the density
+rule failed, and passed on the denser fill in run make-signoff-2. Every own
+script of the derivative passed with its fault run failing (run
+compact-so-4). The final DEF has the checksum e2e82e7d2d3b.
+
+
+9.4 Whole sign-off
+------------------
+
+``make signoff`` rebuilds every layout and the hand-off views from the
+committed files and runs the sign-off command's whole run on each design,
+followed by the project's own scripts. These are four-state on the RTL and
+on the routed netlist, scan shift through every chain of the routed netlist,
+the floorplan check, the current density check, the view checks and the
+layout figures, each with its fault run where it has one. ECO 1 adds the
+unit testbench of the clip counts, and the routed netlists of ECO 1 and of
+the derivative are checked for equivalence with the patched RTL.
+
+The whole run first went from a clean checkout of commit acef948
+(run make-signoff-1). It rebuilt release 1.0 and ECO 1 exactly and signed both
+off again in 4 h 15 min, and took 4 h 50 min in all, but the derivative's
+sign-off beside them was stopped when the machine's 47 GB ran out, with layout
+runs beside it. The sign-off runs were then put one after the other (commit
+96f71a1).
+
+In that form ``make signoff`` ran from a clean checkout of commit 23ecf2e (run
+make-signoff-2) and ended with exit status 0 in 6 h 06 min 39 s. It gave
+SIGNOFF PASS for all three designs, every own script passed with its fault
+run failing, and the three final DEFs came out at their released checksums.
+The machine's used memory peaked at 29.4 GB, in ECO 1's sign-off.
+
+
+10. Release 2.1
+===============
+
+Release 2.1 is release 2.0 with ECO 2, ``STATUS`` and ``IRQ_ENABLE`` bit 4
+(``ITERATIONS_LOW``, the interface specification, section 6.2), made in the
+metal layers alone from release 2.0's spare cells (the specification, section
+15). Its cells, their places, the base layers, pins, pin order, outline and
+clock tree are release 2.0's, and only the wires and vias of Metal1 to Metal5
+differ. Its pins, pad list, package timing, constraints and floorplan note
+are release 2.0's. ``make eco2-views`` writes its views under
+``build/eco2/views`` with the names and checks of section 6, from
+``build/eco2/layout/final.odb``.
+
+10.1 Masks
+----------
+
+A mask order for release 2.1 takes release 2.0's base layers. The view
+``build/eco2/views/changed_layers.txt`` lists every layer and datatype of the
+two GDS files with the shapes that differ, from a comparison of each cell's
+own shapes and of the cells' placements. In run eco2-layout-1 it lists 13 of
+58 layers as changed: Metal1 (8/0, by via placements only), Metal2 to
+Metal5 (10/0, 30/0, 50/0, 67/0) with their fill (datatype 22), and Via1 to
+Via4 (19/0, 29/0, 49/0, 66/0). Activ, GatPoly, Cont, their fill, the top
+metals and every other layer are unchanged. The list is a hand-off view and
+not a check. The sign-off command's frozen check holds the base layers,
+cells, placement and the layers above Metal5 in the database, and no check
+compares the GDS front-end layers.
+
+10.2 Spare cells after the change
+---------------------------------
+
+ECO 2 uses 19 spares in clusters 37, 42 and 48 (the specification, section
+15.3). The spares left for later changes are listed below.
+
+==============  ======  =====
+Role            Before  After
+==============  ======  =====
+``inv_0/1``     118     115
+``nand_0/1``    118     112
+``nor_0/1``     118     114
+``aoi``         59      57
+``mux``         59      57
+``xor``         59      59
+``buf``         59      59
+``flop``        59      57
+All             649     630
+==============  ======  =====
+
+Cluster 42 keeps only its XOR and buffer, and clusters 37 and 48 keep about
+half of their gates, so a later change near the register file takes spares
+from clusters further out. The floorplan check of the ECO layout
+(``make eco2-floorplan``) is told the spares that ECO 2 uses, from the
+stage's list ``build/eco2/layout/spares_used.txt``.
+

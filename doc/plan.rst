@@ -1396,3 +1396,157 @@ a fixed place outside every halo and the keep-out, each gate input and each
 flop's data input to a spare tie cell, and each gate output to no load. A copy
 of the routed layout in which one spare gate drives a flop's data input must
 fail it (``make compact-check-floorplan-fault``).
+
+
+15. ECO 2: short-hop status bit (release 2.1)
+=============================================
+
+Release 2.1 adds ``STATUS`` bit 4, ``ITERATIONS_LOW``, and its enable in
+``IRQ_ENABLE`` bit 4 (the interface specification, section 6.2). The change is
+made in the metal layers alone on the routed release 2.0 database: the new
+logic takes release 2.0's spare cells, and every cell keeps its master, place
+and orientation. Release 2.0's RTL, scripts and settings stay as they are, and
+the RTL change is a patch applied to a copy of ECO 1's patched RTL.
+
+15.1 Logic
+----------
+
+Two registers are added, both on the free-running core clock with the pin-only
+register reset, so that each fits a spare scan flop. ``status_low`` takes
+``(status_low & ~clear) | set``, where the clear is a write of 1 to bit 4 of
+``STATUS`` and the set is a hop start of a hop after hop 0 at which
+``ITERATIONS_DONE`` holds a count below 8. ``irq_enable_low`` holds its value
+through a feedback multiplexer and takes ``write_data[4]`` on a write to
+``IRQ_ENABLE``. The settings registers' clock gate is not used, since its
+enable can't be reached without a new cell. ``flag_irq`` and ``read_hold[4]``
+change their next state, and no other register does.
+
+The state that marks a loaded block is the upper bit of the hop timer's hop
+index, which is 0 in hop 0, counts to 3 and stops, and which every datapath
+reset clears. In the hop start cycle that ends hop n it reads the index of
+hop n + 1, so it is high from the end of hop 1 on and low at the end of hop 0
+and in the reset state. No flop is added for it, so no third spare flop and
+no reset of the datapath kind is needed.
+
+The gates are mapped by hand onto the spare kinds (``eco/eco2/cone.tcl``):
+
+==============  =====  ===================================================
+Function        Gates  Cells
+==============  =====  ===================================================
+Set term        6      4 NOR, 2 NAND: iterations_done[7:3] clear, hop start
+                       of a loaded hop
+Clear and hold  4      2 inverters, 1 NAND, 1 AOI into ``status_low``
+Enable          1      1 MUX into ``irq_enable_low``
+Interrupt       2      1 AOI, 1 inverter into ``flag_irq``
+Read mux        4      3 NAND, 1 MUX before ``read_hold[4]``'s select
+==============  =====  ===================================================
+
+The hop start register resets to 1, so its flop, which resets to 0, holds the
+complement, and the set term reads that complement directly. The decodes of a
+write to ``STATUS`` or ``IRQ_ENABLE`` and of a read of 0x02 or 0x03 exist in
+the release netlist, where the bits 3 to 0 use them, and are taken from there.
+
+15.2 Stage
+----------
+
+``make eco2-layout`` runs the stage on release 2.0's routed database with its
+own build folder and four threads:
+
+1. The release nets are found by query: the register outputs by the
+   registers' names, and each decode as the net that the four lower bits of
+   its register share in their AND-OR gates. A query that finds no net or
+   more than one stops the stage.
+2. Each register takes the free spare flop nearest to the register bit it
+   extends, and each gate the nearest free spare of its kind to the mean of
+   the cells it connects to. A flop's reset pin moves to the nearest register
+   file reset net with fewer than 8 loads, and the stage prints each flop's
+   reset net before and after.
+3. Inputs move from the tie nets to their nets, outputs drive new nets, and
+   the sinks that change (``flag_irq``'s data input and the select gate of
+   ``read_hold[4]``) move to them. The spare flops keep their clock, scan
+   enable and chain.
+4. The touched nets lose their wires and are routed by the incremental
+   global router and the detailed router. An antenna violation would need a
+   new diode and stops the stage, as does any cell whose master, place,
+   orientation or status differs from the release's.
+5. The new paths are timed on the stage's own extraction, and the database
+   goes to the flow's final report and GDS merge. The seal ring and the
+   derivative's fill are generated after the change.
+
+``make eco2-edit`` stops after step 3 and writes the edited, unrouted
+database, whose netlist the sign-off equivalence check compared before any
+routing (run eco2-edit-equiv).
+
+15.3 Spares used
+----------------
+
+Run eco2-layout-1 used 19 of the 649 spares, in clusters 37, 42 and 48 near
+the register file. The table below gives each with the largest distance from
+it to a pin it connects to (scan links and reset left out).
+
+====================  ====================  ======  =========
+Gate                  Spare                 Kind    Reach
+====================  ====================  ======  =========
+``status_low``        ``spare_42_flop``     flop     182.8 um
+``irq_enable_low``    ``spare_37_flop``     flop     115.9 um
+``done_hi``           ``spare_42_nor_0``    nor      166.7 um
+``done_mid``          ``spare_42_nor_1``    nor      174.1 um
+``done_high``         ``spare_42_nand_1``   nand     179.2 um
+``hop_low``           ``spare_48_nor_0``    nor      319.6 um
+``loaded_n``          ``spare_42_nand_0``   nand     230.3 um
+``low_set``           ``spare_48_nor_1``    nor      183.5 um
+``write_st``          ``spare_42_inv_1``    inv      173.4 um
+``keep``              ``spare_48_nand_0``   nand     173.4 um
+``low_next_n``        ``spare_42_aoi``      aoi      173.7 um
+``low_next``          ``spare_42_inv_0``    inv       37.2 um
+``enable_next``       ``spare_42_mux``      mux      244.9 um
+``irq_n``             ``spare_37_aoi``      aoi      302.4 um
+``irq``               ``spare_48_inv_1``    inv      302.4 um
+``read_st``           ``spare_37_nand_0``   nand     314.6 um
+``read_en``           ``spare_37_nand_1``   nand     318.4 um
+``read_bit``          ``spare_48_nand_1``   nand     318.4 um
+``read_value``        ``spare_37_mux``      mux      308.8 um
+====================  ====================  ======  =========
+
+The largest reach, 319.6 um, is within the spare reach of section 14.6. After
+the change 630 spares remain: 115 inverters, 112 NAND, 114 NOR, 57 AOI, 57
+MUX, 59 XOR, 59 buffers and 57 flops (integration notes, section 10).
+
+15.4 Verification
+-----------------
+
+The ECO's testbench is ECO 1's with a patch, and keeps the twelve runs. The
+new cases run inside them:
+
+* ``iterations``: from a soft reset with both bit 4s set, ``ITERATIONS`` at
+  7 for the loads of hops 1 and 2 and 8 for hop 3. The end of hop 0 sets
+  ``HOP`` alone, the end of hop 1 sets bit 4 in the cycle of ``HOP`` with
+  ``flag_irq`` one cycle later, the enable is set and cleared against
+  ``HOP``, writes of 0 and of the other bits keep bit 4, a clearing write
+  taken in the cycle of the set leaves it set, a write of bit 4 alone clears
+  it, and eight iterations leave it clear. The bypass and ``ITERATIONS``
+  change segments check the bit at every hop.
+* ``workload``: ``ITERATIONS`` at NMAX never sets the bit.
+* ``spi``: bits 15 to 5 of both registers read 0 after writes of all ones.
+* ``resets``: both bit 4s are set before a pin reset alone in mid-traffic,
+  a soft reset alone, and the soft reset, ``spi_cs_n`` and the pin reset
+  together at the minimum lengths. The first access after each reads both
+  bits clear after the pin reset and kept after the soft reset alone.
+
+Each run passes on the patched RTL, and the sign-off command's gate
+simulation runs them on the resynthesized netlist and on the routed netlist.
+``make eco2-mutants`` edits each term of the new lines in a copy (the set's
+three terms and its compare, the clear's pulse, address and data bit, the
+priority of set over clear, the enable's pulse, address and data bit, each
+term of the interrupt, each read mux bit, each reset value and the hop index
+bit) and requires the named runs to fail on each. The sign-off fault
+``eco2_eight_iterations`` sets the bit at eight iterations too and must fail
+the ``iterations`` run.
+
+Equivalence is proved three times: by the sign-off command on the edited,
+unrouted netlist before any routing (run eco2-edit-equiv), by eqcheck on the
+routed netlist against the patched RTL (``make eco2-equivalence``), and by
+the sign-off run against the resynthesized netlist. A copy of the routed
+netlist with the interrupt term's AOI gate replaced by an OAI gate of the
+same pins must fail eqcheck with a difference (``make
+eco2-equivalence-fault``).

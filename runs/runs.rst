@@ -37,6 +37,7 @@ compact-so-3  first compact-3, stopped        see record   see record  see recor
 compact-so-4  sign-off of compact-3           +0.650       0.0         +0.069      0          GFil.g       84,144   ``compact-so-4.rst``
 make-sign-1   make signoff, acef948, OOM      see record   see record  see record  0          see record   n/a      ``make-signoff-1.rst``
 release-3     release bars of 2.0, d0709f0    +0.650       0.0         +0.069      0          0            84,144   ``release-3.rst``
+make-sign-2   make signoff, 23ecf2e, pass     see record   0.0         see record  0          0            n/a      ``make-signoff-2.rst``
 ============  ==============================  ===========  ==========  ==========  =========  ===========  =======  =================
 
 (1) Only the output bus, timed against the ideal forwarded clock; every
