@@ -217,7 +217,7 @@ define eco2_runs
 		"0 BENCH PASS") \
 			echo "$(1): $$run passes"; [ $(3) = pass ] || { echo "$(1): $$run must $(3)"; exit 1; } ;; \
 		[1-9]*" BENCH FAIL"*) \
-			echo "$(1): $$run fails, $$(grep -m 1 -o 'ERROR .*' $$log)"; [ $(3) = fail ] || { echo "$(1): $$run must $(3)"; exit 1; } ;; \
+			echo "$(1): $$run fails, $$(grep -m 1 -o 'ERROR .*' $$log || echo $$result)"; [ $(3) = fail ] || { echo "$(1): $$run must $(3)"; exit 1; } ;; \
 		*) \
 			echo "$(1): $$run ended without a result, exit $$status"; tail -20 $$log; exit 1 ;; \
 		esac; \
