@@ -360,7 +360,9 @@ shows only as a count in ``ITERATIONS_DONE``. It is set as follows:
 * With ``ITERATIONS`` set to 0 to 7 the bit is therefore set at every hop start
   from the end of hop 1 on. With ``ITERATIONS`` at NMAX it is never set in
   steady operation, before or after a soft reset, because every hop then
-  completes at least eight iterations.
+  completes at least eight iterations. The value that counts is the one that
+  the hop's load pass took (section 10), so a write of ``ITERATIONS`` shows
+  in the bit at the second hop start after it.
 * A write of 1 to bit 4 clears it. A set in the cycle of a clearing write wins,
   as for the other bits, so no short hop is lost. Writing 0 has no effect.
 
@@ -490,7 +492,8 @@ datapath then restarts from the first-block state of the specification, section
 The soft reset keeps the following:
 
 * the registers 0x00 to 0x0C, ``STATUS`` included (in release 2.1 also bit 4
-  of ``STATUS`` and of ``IRQ_ENABLE``)
+  of ``STATUS`` and of ``IRQ_ENABLE``); ``HOP`` is set again by the hop start
+  of the datapath's reset state
 * the SPI side and the core's SPI synchronizers, edge detect and read holding
   register (a frame in progress completes)
 * the soft reset counter
