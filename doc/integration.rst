@@ -821,6 +821,18 @@ SIGNOFF PASS for all three designs, every own script passed with its fault
 run failing, and the three final DEFs came out at their released checksums.
 The machine's used memory peaked at 29.4 GB, in ECO 1's sign-off.
 
+With ECO 2's sign-off one after the others the whole would take about eight
+hours, so ``make signoff`` now builds the four layouts first, in two chains
+side by side, and then runs the sign-off runs in two lanes, release 1.0 then
+ECO 1 and release 2.0 then ECO 2, with six jobs each. A run starts only 50
+minutes after any other started and with 30 GB free, so that no two runs are
+in their high-memory phase at once. ECO 2's own scripts add its floorplan
+check told the used spares, its equivalence run and fault run, its current
+density check and the mutant runs of its new lines. This form has not yet
+run as a whole. ECO 2's sign-off alone (run eco2-so-1, 10 jobs) took
+3 h 25 min and peaked at 28.1 GB of used memory, and stood above 20 GB for
+about 75 minutes, longer than the others, since its bench takes 72 s.
+
 
 10. Release 2.1
 ===============
@@ -854,7 +866,15 @@ compares the GDS front-end layers.
 ---------------------------------
 
 ECO 2 uses 19 spares in clusters 37, 42 and 48 (the specification, section
-15.3). The spares left for later changes are listed below.
+15.3), shown below with the new nets in yellow over the cells, south of
+``bank_a2`` in the north bank row (picture written by ``make eco2-layout`` with
+``scripts/eco2_image.tcl``, run eco2-layout-1).
+
+.. image:: images/layout_eco2_spares.png
+   :width: 700
+   :alt: Spare cells of clusters 37, 42 and 48 used by ECO 2, with its new nets highlighted
+
+The spares left for later changes are listed below.
 
 ==============  ======  =====
 Role            Before  After
