@@ -304,10 +304,10 @@ E3    New bits behind the settings          medium    The patch writes both bits
       free-running clock, and the spares              netlist goes through the sign-off     netlist (run
       keep their names.                               equivalence before routing.           eco2-edit-equiv)
 E4    Four sign-offs two at a time take     medium    The layouts come first, and the       the whole make
-      about 40 minutes of layout and two              sign-off runs go in two lanes whose   signoff
-      rounds of about 127 minutes, with               starts are kept apart in memory
-      little margin for the shared cores,             (integration notes, section 9.4).
-      and make's order would start ECO
+      about 40 minutes of layout and two              sign-off runs go in two lanes whose   signoff, not yet
+      rounds of about 127 minutes, with               starts are kept apart in memory       run; one run
+      little margin for the shared cores,             (integration notes, section 9.4).     alone measured
+      and make's order would start ECO                                                      (eco2-so-1)
       1's layout beside two sign-offs.
 E5    A GDS comparison that fails a build   low       The list of changed layers is a       the ECO's views
       would be an own sign-off checker                hand-off view, and the documents say  (make
