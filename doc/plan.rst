@@ -1544,9 +1544,9 @@ bit) and requires the named runs to fail on each. The sign-off fault
 the ``iterations`` run.
 
 Equivalence is proved three times: by the sign-off command on the edited,
-unrouted netlist before any routing (run eco2-edit-equiv), by eqcheck on the
+unrouted netlist before any routing (run eco2-edit-equiv), by the equivalence checker on the
 routed netlist against the patched RTL (``make eco2-equivalence``), and by
 the sign-off run against the resynthesized netlist. A copy of the routed
 netlist with the interrupt term's AOI gate replaced by an OAI gate of the
-same pins must fail eqcheck with a difference (``make
+same pins must fail the equivalence checker with a difference (``make
 eco2-equivalence-fault``).
