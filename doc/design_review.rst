@@ -74,9 +74,9 @@ R11   A soft reset cleared the core's copy  medium    The core's toggle synchron
 R12   With the mask at the occupied bins    high      Four guard bins on each side, with    model check
       alone (−6 to 20), a steady tone that            reset values of −10 and 24 for        (block framing)
       clips nowhere left the chip with                ``MASK_LOW`` and ``MASK_HIGH``. The
-      about 160 LSB of in-band error,                 error is then about 57 LSB, the
-      because the block taper spreads                 level of the fixed-point arithmetic.
-      every tone over about four bins.
+      about 160 LSB of in-band error,                 tone of the model check then leaves
+      because the block taper spreads                 about 57 LSB (the specification,
+      every tone over about four bins.                section 4.6).
 R13   The plan's estimate of 32,000 cells   medium    One clip lane (59,700 logic cells)    workload
       was missed by a factor of two. The              and nine iterations of 8,427 cycles.  (iteration
       transform engine alone took 37,900              The outline grows with the area.      figures), sizing

@@ -414,11 +414,10 @@ clock gates (``sg13g2_slgcp_1``) take it as their test enable. The SRAMs are
 not scanned, and their BIST ports are tied off.
 
 During test the tester must hold ``test_mode`` high, ``rst_n`` high and
-``spi_cs_n`` low, because ``spi_cs_n`` high resets the SPI frame logic. It
-clocks ``clk_core`` at 25 MHz and holds ``scan_en`` high while shifting. In
-capture ``scan_en`` switches between the last shift edge and the capture edge
-within the budget of section 3.3. Section 3.4 gives the slacks at the tester
-pins.
+``spi_cs_n`` low. It clocks ``clk_core`` at 25 MHz and holds ``scan_en`` high
+while shifting. In capture ``scan_en`` switches between the last shift edge and
+the capture edge within the budget of section 3.3. Section 3.4 gives the slacks
+at the tester pins.
 
 In signoff-4 the shift simulation of the routed netlist passed through all
 four chains. Each chain's first bit appeared after exactly its length, and

@@ -287,9 +287,9 @@ The read-only counters behave as follows:
 Release 1.0 has no registers at 0x19 and 0x1A, which read 0 there. Releases
 1.0 to 2.0 have no bit 4 in ``STATUS`` and ``IRQ_ENABLE``, which reads 0 there.
 
-``flag_overload`` follows ``STATUS.OVERLOAD``, and ``flag_irq`` is high while
-any bit of ``STATUS`` and ``IRQ_ENABLE`` is set in both. Both are registered in
-the core clock domain.
+``flag_overload`` is the output of the ``STATUS.OVERLOAD`` register, and
+``flag_irq`` a register that follows ``STATUS`` and ``IRQ_ENABLE`` one cycle
+later, high while any bit is set in both. Both are in the core clock domain.
 
 
 6.1 Clip activity (release 1.1)
@@ -457,7 +457,8 @@ held registers and toggles, and both I2S receivers. Each domain leaves reset on
 its clock, as follows:
 
 * The core leaves reset through a reset synchronizer, two ``clk_core`` edges
-  after ``rst_n`` rises, and the hop timer starts at slot 0.
+  after ``rst_n`` rises, and the datapath one edge later, so that the cycle
+  after the third edge is phase 0 of slot 0.
 * Each I2S receiver leaves reset through a reset synchronizer two edges of its
   bit clock after ``rst_n`` rises. A stopped bit clock keeps its receiver in
   reset.
@@ -571,10 +572,11 @@ Mask limits             ``MASK_LOW`` and ``MASK_HIGH`` are sampled at the start 
                         the next forward pass 5.
 ``DELAY``               Sampled once a slot, and each output pair uses one value.
                         A write applies from one of the next two pairs.
-``ITERATIONS``          Copied at the start of each load pass (the specification,
-                        section 1.2). A write during a block, or in the cycle of
-                        the copy, reads back at once and applies from the next
-                        load. The running block ends on its own copy.
+``ITERATIONS``          Sampled in the last cycle of each hop, for the load pass
+                        that starts in the next cycle (the specification, section
+                        1.2). A write during a block, or in that cycle, reads
+                        back at once and applies from the next load. The running
+                        block ends on its own copy.
 ``STATUS`` bit          A write of 1 in the cycle in which the event sets the bit
                         leaves it set. The new event wins.
 Counter read            The value is captured in the core at the read request, all

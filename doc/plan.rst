@@ -110,7 +110,8 @@ the following table. A load pass starts at the first cycle of the hop (slot 0,
 phase 0). The other passes start in the cycle after the previous pass reports
 done, which is the cycle after its last bank write has been captured. After the
 last pass of the N-th iteration the sequencer waits for the next hop start. N is
-the ``ITERATIONS`` register, copied at the start of the load pass.
+the ``ITERATIONS`` register as it stands in the last cycle before the load pass
+starts.
 
 ====================  ==========================  ============================  ==============
 Pass                  Reads                       Writes                        Budget
@@ -246,8 +247,10 @@ stage with the least slack, but in the routed layout a butterfly path has less
 The bank latency probe in the transform engine measures, for each of the eight
 banks, the read latency between edges 0 and 5 and the write latency between
 edges 0 and 4 in core cycles, and counts the cycles in which two lanes address
-one bank. The registers of the interface specification, section 6, report the
-results.
+one bank. It follows one read and one write at a time, of any pass, through the
+banks in turn from ``bank_a0`` to ``bank_b3``, so each latency figure reads 0
+until an access of its kind to ``bank_a0`` has completed. The registers of the
+interface specification, section 6, report the results.
 
 
 4. Arithmetic
@@ -276,8 +279,9 @@ The source path receives the 16-bit samples of the interface specification,
 section 4. One FIFO entry holds one frame, which is a 16-bit AM sample or a
 32-bit ``{I, Q}`` DRM sample. Each FIFO holds 4 entries and follows these rules:
 
-* A FIFO is primed once it has held 2 entries at some time since the datapath
-  reset. Until then a take returns 0, pops nothing and flags nothing.
+* A FIFO is primed from the cycle after the first cycle since the datapath
+  reset that starts with 2 entries in it. Until then a take returns 0, pops
+  nothing and flags nothing.
 * After priming, a take pops one entry. A take from an empty FIFO is an
   underrun. It repeats the entry that was popped last (0 if none was) and sets
   ``SLIP_AM`` or ``SLIP_DRM``. The repeated entry is scaled and muted like any
@@ -339,8 +343,8 @@ composite is::
     I  = sat16(CARRIER_LEVEL + ya + re)
     Q  = im
 
-``OVERLOAD`` is set in a slot where the saturation that forms I or the one that
-forms Q changes its value.
+``OVERLOAD`` is set in a slot where the saturation that forms re, I or Q changes
+its value.
 
 
 4.3 Block framing and cross-fade
@@ -483,10 +487,12 @@ The signed bin is kk = k − 2,048 for k ≥ 1,024 and kk = k otherwise. Bins ar
 750 Hz apart. A point with kk < ``MASK_LOW`` or kk > ``MASK_HIGH`` is written as
 0 by forward pass 5. The AM sidebands and the shifted DRM occupy bins −6 to
 20 (−4.5 kHz to +15 kHz). The reset values (−10 and 24) add four guard bins on
-each side, because the taper spreads every tone over about four bins. With the
-occupied bins alone, a steady tone that clips nowhere leaves the chip with
-about 160 LSB of error; with the guard bins the error is about 57 LSB, the
-level of the fixed-point arithmetic (model check of the block framing).
+each side, because the taper spreads every tone over about four bins. In the
+model check of the block framing, the carrier with a DRM tone at +10 kHz of
+amplitude 4,080, which clips nowhere, leaves a largest error of about 57 LSB on
+the played samples against the in-band part of the input at NMAX iterations.
+Other steady tones that clip nowhere leave more, and the error grows with the
+number of iterations, because every FFT and IFFT round trip adds its rounding.
 
 
 4.7 Block floating point
@@ -714,8 +720,7 @@ placement, and no chain ends on the first stage of a synchronizer. The clock
 gates are ``sg13g2_slgcp_1`` cells with their test enable on ``scan_en``, which
 lets the gated register banks shift. ``scan_en`` is buffered as a tree. The
 SRAMs are not scanned and their BIST ports are tied off. During test the tester
-holds ``rst_n`` high and ``spi_cs_n`` low, because ``spi_cs_n`` high resets the
-SPI frame logic.
+holds ``rst_n`` high and ``spi_cs_n`` low.
 
 
 10. Floorplan
