@@ -542,6 +542,11 @@ Each mode's file holds the constraints as the timer has them after reading
 The clocks are ideal in the files, and a reader of the routed netlist must
 set them propagated, as sign-off does.
 
+Sign-off reads ``constraints/spi_frame_end.sdc`` after the functional file. It
+times the clear arcs of the SPI frame registers (the specification, section
+8.1) through a timer variable, which a written file can't carry, so the
+functional view leaves it out.
+
 
 6.6 Checks
 ----------

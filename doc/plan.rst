@@ -705,10 +705,22 @@ Multicycle 2 (setup and hold),     The bus is launched two core cycles    The ch
                                                                           ``out_clk`` rises (every run, on the
                                                                           RTL and on both netlists)
 Hold false path to every scan      ``scan_en`` is 0 in this mode, so no   The equivalence proof of the placed
-data pin (SCD)                     flop takes its scan input; the scan    netlist against the RTL, with
-                                   modes time these pins in full          ``scan_en`` and ``test_mode`` at 0,
-                                                                          which has no scan path
+data pin (SCD), and false path     flop takes its scan input; the scan    netlist against the RTL, with
+to them from ``spi_cs_n``          modes time these pins in full          ``scan_en`` and ``test_mode`` at 0,
+through the SPI frame                                                     which has no scan path
+registers' clear
+False path from ``spi_cs_n``       The master does not sample             The interface specification,
+through the SPI frame registers'   ``spi_miso`` once ``spi_cs_n`` has     section 5.1. The master samples
+clear to ``spi_miso``              risen                                  ``spi_miso`` at edges 17 to 32
+                                                                          only, and the shift at edge 32
+                                                                          leaves it at 0
 =================================  =====================================  =====================================
+
+The SPI frame registers' clear arcs are timed in the functional mode, so that
+``spi_cs_n`` rising at its minimum input delay after edge 32 (or edge 8) is
+checked against the hold and setup of the handshake registers that take the
+frame registers' outputs. The clear arcs of every other register are not
+timed.
 
 
 9. Scan

@@ -76,14 +76,14 @@ rochefort-eco2,core_area_um2,3.57528e+06
 rochefort-eco2,core_squareness_um,1.68
 rochefort-eco2,die_area_um2,6.85099e+06
 rochefort-eco2,die_squareness_um,0
-rochefort-eco2,excepted_endpoints,18672
-rochefort-eco2,exceptions,17
+rochefort-eco2,excepted_endpoints,19232
+rochefort-eco2,exceptions,21
 rochefort-eco2,hold_slack_ns,0.068808
-rochefort-eco2,max_delays_ns,28.6806
+rochefort-eco2,max_delays_ns,128.681
 rochefort-eco2,multicycles,4
 rochefort-eco2,period_ns,8.6806
 rochefort-eco2,power_mw,64.4156
 rochefort-eco2,setup_slack_ns,0.649329
 rochefort-eco2,synth_cells,66182
-rochefort-eco2,timed_endpoints,86567
+rochefort-eco2,timed_endpoints,86568
 rochefort-eco2,wire_length_um,5.86404e+06

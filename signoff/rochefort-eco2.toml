@@ -84,7 +84,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/func.sdc", "constraints/spi_frame_end.sdc"]
 
 [[mode]]
 name = "scan_shift"
@@ -218,3 +218,8 @@ name  = "eco2_eight_iterations"
 patch = "tests/faults/eco2_eight_iterations.patch"
 build = "make eco2-sources"
 fails = "bench:run/test=iterations"
+
+[[fault]]
+name  = "spi_cs_n_early"
+patch = "tests/faults/spi_cs_n_early.patch"
+fails = "slack:hold/func/fast_1p32V_m40C"

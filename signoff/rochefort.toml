@@ -30,7 +30,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/func.sdc", "constraints/spi_frame_end.sdc"]
 
 [[mode]]
 name = "scan_shift"

@@ -179,12 +179,42 @@ eco2-em:
 		|| (sed -n '/^limits/,$$p' $(ECO2_BUILD)/em/em.log; exit 1)
 	sed -n '/^net /,$$p' $(ECO2_BUILD)/em/em.log
 
+# Slacks from spi_cs_n into the SPI handshake registers through the frame
+# registers' clear arcs, at both corners, on the view's parasitics
+SPI_FRAME_END = $(ECO2_BUILD)/spi_frame_end
+SPI_FRAME_END_RUN = VIEWS_DB=$(ECO2_LAYOUT)/final.odb openroad -exit -no_splash scripts/reports/spi_frame_end.tcl
+
+.PHONY: spi-frame-end spi-frame-end-fault
+
+spi-frame-end: eco2-views
+	mkdir -p $(SPI_FRAME_END)
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+		VIEWS_CORNER=$$corner VIEWS_SPEF=$(BUILD)/eco2/views/rochefort_chip_$$corner.spef \
+		FRAME_END_SDC="constraints/func.sdc constraints/spi_frame_end.sdc" \
+		FRAME_END_REPORT=$(SPI_FRAME_END)/$$corner.txt $(SPI_FRAME_END_RUN) > $(SPI_FRAME_END)/$$corner.log 2>&1 \
+			|| { tail -5 $(SPI_FRAME_END)/$$corner.log; exit 1; }; \
+		tail -1 $(SPI_FRAME_END)/$$corner.log; \
+	done
+
+# With the sign-off fault's constraints (spi_cs_n 1.2 ns early) the fast
+# corner's hold must fail
+spi-frame-end-fault: eco2-views
+	mkdir -p $(SPI_FRAME_END)/fault/constraints
+	cp constraints/func.sdc $(SPI_FRAME_END)/fault/constraints/
+	sed '/^--- a/,$$!d' tests/faults/spi_cs_n_early.patch | patch -s -p1 -d $(SPI_FRAME_END)/fault
+	! VIEWS_CORNER=fast_1p32V_m40C VIEWS_SPEF=$(BUILD)/eco2/views/rochefort_chip_fast_1p32V_m40C.spef \
+		FRAME_END_SDC="$(SPI_FRAME_END)/fault/constraints/func.sdc constraints/spi_frame_end.sdc" \
+		FRAME_END_REPORT=$(SPI_FRAME_END)/fault/fast_1p32V_m40C.txt $(SPI_FRAME_END_RUN) \
+		> $(SPI_FRAME_END)/fault/fast_1p32V_m40C.log 2>&1
+	grep "spi_frame_end: FAIL" $(SPI_FRAME_END)/fault/fast_1p32V_m40C.log
+	tail -1 $(SPI_FRAME_END)/fault/fast_1p32V_m40C.txt
+
 eco2-checks: eco2-views
 	status=0; \
 	$(MAKE) -k --no-print-directory four_state_final four_state_final_fault scan_shift_final scan_shift_final_fault \
 		check-views layout-figures $(ECO2_CHECK_VARIABLES) || status=1; \
 	$(MAKE) -k --no-print-directory eco2-floorplan eco2-floorplan-fault eco2-em eco2-equivalence \
-		eco2-equivalence-fault eco2-mutants || status=1; \
+		eco2-equivalence-fault eco2-mutants spi-frame-end spi-frame-end-fault || status=1; \
 	exit $$status
 
 eco2-signoff: eco2-layout eco2-views eco2-sources
