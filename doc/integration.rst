@@ -832,8 +832,10 @@ ECO 1 and release 2.0 then ECO 2, with six jobs each. A run starts only 50
 minutes after any other started and with 30 GB free, so that no two runs are
 in their high-memory phase at once. ECO 2's own scripts add its floorplan
 check told the used spares, its equivalence run and fault run, its current
-density check and the mutant runs of its new lines. This form has not yet
-run as a whole. ECO 2's sign-off alone (run eco2-so-1, 10 jobs) took
+density check, the mutant runs of its new lines and the report of the SPI
+frame end's slacks into the handshake registers with its fault run (``make
+spi-frame-end``, the specification, section 8.1). This form has not yet run
+as a whole. ECO 2's sign-off alone (run eco2-so-1, 10 jobs) took
 3 h 25 min and peaked at 28.1 GB of used memory, and stood above 20 GB for
 about 75 minutes, longer than the others, since its bench takes 72 s.
 

@@ -41,6 +41,7 @@ make-sign-2   make signoff, 23ecf2e, pass     see record   0.0         see recor
 eco2-lay-1    ECO 2 on 2.0, spares, 692bb8b   +0.54 (2)    0.0         +0.23 (2)   0          0 (router)   84,144   ``eco2-layout-1.rst``
 eco2-so-1     sign-off of eco2-layout-1       +0.649       0.0         +0.069      0          0            84,144   ``eco2-so-1.rst``
 release-4     release bars of 2.1, stopped    see record   0.0         see record  0          not run      84,144   ``release-4.rst``
+frame-end-1   SPI frame end, 79352c3          +0.649       0.0         +0.069      n/a        n/a          84,144   ``frame-end-1.rst``
 ============  ==============================  ===========  ==========  ==========  =========  ===========  =======  =================
 
 (1) Only the output bus, timed against the ideal forwarded clock; every
