@@ -760,6 +760,8 @@ Release  Sign-off run  Commit   Verdict             Release run  Tree       Verd
 2.0      compact-so-4  38189ca  29 passed, DRC      release-3    38189ca,   SIGNOFF PASS,
                                 failed on GFil.g                 fill of    31 passed
                                                                  d0709f0
+2.1      eco2-so-1     692bb8b  SIGNOFF PASS,       release-5    79352c3    SIGNOFF PASS,
+                                31 passed                                   32 passed
 =======  ============  =======  ==================  ===========  =========  ==================
 
 
@@ -837,7 +839,18 @@ frame end's slacks into the handshake registers with its fault run (``make
 spi-frame-end``, the specification, section 8.1). This form has not yet run
 as a whole. ECO 2's sign-off alone (run eco2-so-1, 10 jobs) took
 3 h 25 min and peaked at 28.1 GB of used memory, and stood above 20 GB for
-about 75 minutes, longer than the others, since its bench takes 72 s.
+about 75 minutes, longer than the others, since its bench took 72 s.
+
+
+9.5 Release 2.1
+---------------
+
+The sign-off run eco2-so-1 gave SIGNOFF PASS with 31 checks passing, the kit's
+extra DRC rules included. The release bars passed on the tree of commit
+79352c3 (run release-5, 32 checks), on the same layout rebuilt exactly, with
+the SPI frame end's constraints (the specification, section 8.1) and their
+fault added and the timing figures of the record renewed for them (run
+frame-end-1). The final DEF has the checksum ee3136eeb5b2.
 
 
 10. Release 2.1

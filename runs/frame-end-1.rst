@@ -94,13 +94,17 @@ rochefort-compact   +0.650       +0.069       17 → 21     18,668 → 19,228
 rochefort-eco2      +0.649       +0.069       17 → 21     18,672 → 19,232
 ==================  ===========  ===========  ==========  ===================
 
+Release 2.1's release run release-5 then ran every check on the tree of
+commit 79352c3 and gave SIGNOFF PASS, its fault check catching
+``spi_cs_n_early`` as below.
+
 The worst slacks are unchanged, because the frame end's least hold lies well
 above the chip's least hold of +0.069 ns. The longest bound grows from
 28.68 ns to 128.68 ns in sum, with the new bound of one SPI period.
 
-The fault ``spi_cs_n_early`` was run once through the sign-off fault check on
-a scratch copy of the ECO 2 configuration holding only this fault, not
-committed: ``caught by slack:hold/func/fast_1p32V_m40C: -0.26053 ns (at least
+The fault ``spi_cs_n_early`` was first run through the sign-off fault check
+on a scratch copy of the ECO 2 configuration holding only this fault, not
+committed, and then in release-5, with the same result: ``caught by slack:hold/func/fast_1p32V_m40C: -0.26053 ns (at least
 0), spi_cs_n to u_core.u_ctl.u_spi_slave.spi_miso$_DFFE_PN0P_/D; 71 of 9070
 endpoints miss``. The removal check of the frame registers still passed
 (+0.297 ns). ``make spi-frame-end-fault`` failed with a least hold of
@@ -118,12 +122,12 @@ database and parasitics, not a committed script) found the following.
 * The worst core paths start at the core reset synchronizer, whose output
   falls only through its own clear and never at a clock edge.
 * The soft reset's launch (``dp_released`` falling) reaches ``STATUS`` bit 2
-  and the read holding register through the datapath registers' clear arcs in
-  up to 12.24 ns at the slow corner, over one core period (−1.028 ns on
-  ``read_hold[4]``, −0.632 ns on ``status[2]``), and meets it at the fast
-  corner. Both registers keep their state over a soft reset, so the cycle
-  after the soft reset's assertion may capture a value that is neither the
-  old nor the reset one. This is open.
+  (``SLIP_DRM``) and the read holding register through the datapath registers'
+  clear arcs in up to 12.24 ns at the slow corner, over one core period
+  (−1.028 ns on ``read_hold[4]``, −0.632 ns on ``status[2]``), and meets it at
+  the fast corner. Both registers keep their state over a soft reset, so the
+  cycle after the soft reset's assertion may capture a value that is neither
+  the old nor the reset one. This is open.
 
 
 5. Not checked

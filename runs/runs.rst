@@ -42,6 +42,7 @@ eco2-lay-1    ECO 2 on 2.0, spares, 692bb8b   +0.54 (2)    0.0         +0.23 (2)
 eco2-so-1     sign-off of eco2-layout-1       +0.649       0.0         +0.069      0          0            84,144   ``eco2-so-1.rst``
 release-4     release bars of 2.1, stopped    see record   0.0         see record  0          not run      84,144   ``release-4.rst``
 frame-end-1   SPI frame end, 79352c3          +0.649       0.0         +0.069      n/a        n/a          84,144   ``frame-end-1.rst``
+release-5     release bars of 2.1, 79352c3    +0.649       0.0         +0.069      0          0            84,144   ``release-5.rst``
 ============  ==============================  ===========  ==========  ==========  =========  ===========  =======  =================
 
 (1) Only the output bus, timed against the ideal forwarded clock; every
