@@ -16,6 +16,7 @@ include flow/compact/compact.mk
 include eco/eco2/eco2.mk
 include tools/eco2_flow.mk
 include tools/eco2.mk
+include scripts/reports/soft_reset.mk
 
 .PHONY: synth floorplan placed cts routed layout layout-reports timing ci signoff check-floorplan check-constraints early images equivalence
 
