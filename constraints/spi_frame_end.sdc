@@ -15,8 +15,9 @@ set frame_registers [get_cells [list $spi_slave.edge_count* $spi_slave.command* 
     $spi_slave.data_shift* $spi_slave.read_shift* $spi_slave.spi_miso*]]
 set frame_outputs [get_pins -of_objects $frame_registers -filter "direction == output"]
 
-# Only the frame registers' clear arcs are timed. Every other register's
-# clear arc stays untimed, as it is without this file.
+# Only the frame registers' clear arcs are timed. The soft reset's paths
+# through the datapath registers' clear arcs therefore go unchecked here, and
+# in releases 2.0 and 2.1 some of them miss setup at the slow corner.
 set other_registers {}
 foreach register [get_cells -of_objects [all_registers -async_pins]] {
     if {[lsearch -exact $frame_registers $register] < 0} {

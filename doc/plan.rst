@@ -722,6 +722,43 @@ checked against the hold and setup of the handshake registers that take the
 frame registers' outputs. The clear arcs of every other register are not
 timed.
 
+These untimed arcs include the soft reset's paths into the registers that it
+keeps. The datapath reset is launched by the flop ``dp_released`` at a core
+clock edge, and in that cycle the datapath registers clear or preset while
+registers outside the datapath reset take some of their outputs. No proof
+covers these paths, and in the cycle in which the soft reset asserts they
+stand as follows.
+
+=================================  ======================================  ========================================
+Register                           Reached through                         Effect of a late change
+=================================  ======================================  ========================================
+``STATUS`` bit 2 (``SLIP_DRM``)    The DRM FIFO's slip flag                A slip registered in the cycle before
+                                                                           can be lost, or leave the bit
+                                                                           metastable for part of a cycle, which
+                                                                           ``flag_irq`` samples in the next
+``STATUS`` bit 4                   ``hop_start``, ``hop_index[1]`` and     ``low_set`` can pulse and set the bit
+(``ITERATIONS_LOW``, release       ``ITERATIONS_DONE``                     in steady operation with
+2.1)                                                                       ``ITERATIONS`` at 8 or more, which
+                                                                           reports a short block that did not
+                                                                           happen
+Read holding register              The counters through the read           None. Its clock gate opens only at a
+                                   multiplexer                             read request, and no read can meet
+                                                                           the pulse (the interface
+                                                                           specification, section 10)
+DRM FIFO storage (no reset)        The FIFO's write pointer                None. The datapath reset holds the
+                                                                           storage clock gate's enable off in
+                                                                           the same cycle, and the FIFO restarts
+                                                                           empty, so every word is written
+                                                                           before it is read
+=================================  ======================================  ========================================
+
+Timed with every clear arc, the paths into the other kept registers (``STATUS``
+bits 0, 1 and 3 and the AM FIFO's storage) and into both storage clock gates
+meet setup and hold. ``make soft-reset-paths`` times them all on each release
+and fails where one misses. Releases 1.0 and 1.1 meet every path, and releases
+2.0 and 2.1 miss setup at the slow corner on the four registers above, which
+the project's open items list with their slacks.
+
 
 9. Scan
 =======
