@@ -176,11 +176,18 @@ foreach entry $ordered {
     puts $report $line
 }
 set reached [dict size $slacks]
+set through_arcs 0
+dict for {endpoint values} $slacks {
+    if {[dict exists $values through] && [dict get $values through] ne "direct"} {
+        incr through_arcs
+    }
+}
 puts $report [format "%-64s %9.3f %9.3f" "worst of $reached" [dict get $worst setup] [dict get $worst hold]]
 close $report
 
-if {$reached == 0 || $missing} {
-    puts "soft_reset_paths: FAIL, $reached pins reached, a setup or hold path missing"
+if {$reached == 0 || $missing || $through_arcs == 0} {
+    puts "soft_reset_paths: FAIL, $reached pins reached, $through_arcs of them through a clear arc,\
+        or a setup or hold path missing"
     exit 1
 }
 set summary "$reached pins reached, worst setup [format %.3f [dict get $worst setup]] ns,\
