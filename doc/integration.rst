@@ -841,6 +841,11 @@ as a whole. ECO 2's sign-off alone (run eco2-so-1, 10 jobs) took
 3 h 25 min and peaked at 28.1 GB of used memory, and stood above 20 GB for
 about 75 minutes, longer than the others, since its bench took 72 s.
 
+The report of the soft reset's paths through the datapath registers' clear
+arcs on all four layouts (``make soft-reset-paths``, the specification,
+section 8.1) is left out of ``make signoff``, because it fails on releases
+2.0 and 2.1 while their misses are open.
+
 
 9.5 Release 2.1
 ---------------

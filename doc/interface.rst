@@ -365,6 +365,8 @@ shows only as a count in ``ITERATIONS_DONE``. It is set as follows:
   in the bit at the second hop start after it.
 * A write of 1 to bit 4 clears it. A set in the cycle of a clearing write wins,
   as for the other bits, so no short hop is lost. Writing 0 has no effect.
+* The cycle in which a soft reset asserts can also set the bit without a short
+  hop (section 9.3).
 
 ``IRQ_ENABLE`` bit 4 enables ``ITERATIONS_LOW`` onto ``flag_irq``, which is
 then high one cycle after both bits are set. ``flag_overload`` is unchanged.
@@ -500,6 +502,19 @@ The soft reset keeps the following:
 * the soft reset counter
 * both I2S receivers, which run on their bit clocks
 * the core's synchronizers and edge-detect flops for the two I2S frame toggles
+
+In releases 2.0 and 2.1 two of the kept bits can take a wrong value in the
+cycle in which the pulse starts. The datapath reset reaches them through the
+registers that it clears, and at the slow corner that path is longer than one
+core cycle (the specification, section 8.1). A DRM slip registered in the
+cycle before can then be lost from ``STATUS`` bit 2, and in release 2.1
+``STATUS`` bit 4 can be set although no hop was short. Either can raise
+``flag_irq`` where the bit is enabled. Software that issues a soft reset can
+clear both bits by writing 0x14 to ``STATUS`` within 20 us of edge 32 of the
+``CONTROL`` write, and ignore an interrupt from them before that write. No
+real event is lost by it, because a DRM slip needs at least two frames after
+the reset (a frame takes 20.8 us) and a short hop is first reported at the end
+of hop 1.
 
 The I2S frame synchronizers keep following the toggles while the soft reset is
 asserted. A frame whose toggle edge is detected during the pulse is discarded,

@@ -43,6 +43,7 @@ eco2-so-1     sign-off of eco2-layout-1       +0.649       0.0         +0.069   
 release-4     release bars of 2.1, stopped    see record   0.0         see record  0          not run      84,144   ``release-4.rst``
 frame-end-1   SPI frame end, 79352c3          +0.649       0.0         +0.069      n/a        n/a          84,144   ``frame-end-1.rst``
 release-5     release bars of 2.1, 79352c3    +0.649       0.0         +0.069      0          0            84,144   ``release-5.rst``
+soft-reset-1  soft reset paths, 9ae3d7d       see record   n/a         see record  n/a        n/a          n/a      ``soft-reset-1.rst``
 ============  ==============================  ===========  ==========  ==========  =========  ===========  =======  =================
 
 (1) Only the output bus, timed against the ideal forwarded clock; every
