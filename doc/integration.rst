@@ -760,7 +760,7 @@ Release  Sign-off run  Commit   Verdict             Release run  Tree       Verd
 2.0      compact-so-4  38189ca  29 passed, DRC      release-3    38189ca,   SIGNOFF PASS,
                                 failed on GFil.g                 fill of    31 passed
                                                                  d0709f0
-2.1      eco2-so-1     692bb8b  SIGNOFF PASS,       release-5    79352c3    SIGNOFF PASS,
+2.1      eco2-so-1     692bb8b  SIGNOFF PASS,       release-6    4697b04    SIGNOFF PASS,
                                 31 passed                                   32 passed
 =======  ============  =======  ==================  ===========  =========  ==================
 
@@ -852,7 +852,7 @@ section 8.1) is left out of ``make signoff``, because it fails on releases
 
 The sign-off run eco2-so-1 gave SIGNOFF PASS with 31 checks passing, the kit's
 extra DRC rules included. The release bars passed on the tree of commit
-79352c3 (run release-5, 32 checks), on the same layout rebuilt exactly, with
+4697b04 (run release-6, 32 checks), on the same layout rebuilt exactly, with
 the SPI frame end's constraints (the specification, section 8.1) and their
 fault added and the timing figures of the record renewed for them (run
 frame-end-1). The final DEF has the checksum ee3136eeb5b2.

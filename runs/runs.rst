@@ -44,6 +44,7 @@ release-4     release bars of 2.1, stopped    see record   0.0         see recor
 frame-end-1   SPI frame end, 79352c3          +0.649       0.0         +0.069      n/a        n/a          84,144   ``frame-end-1.rst``
 release-5     release bars of 2.1, 79352c3    +0.649       0.0         +0.069      0          0            84,144   ``release-5.rst``
 soft-reset-1  soft reset paths, 9ae3d7d       see record   n/a         see record  n/a        n/a          n/a      ``soft-reset-1.rst``
+release-6     release bars of 2.1, 4697b04    +0.649       0.0         +0.069      0          0            84,144   ``release-6.rst``
 ============  ==============================  ===========  ==========  ==========  =========  ===========  =======  =================
 
 (1) Only the output bus, timed against the ideal forwarded clock; every
