@@ -139,7 +139,9 @@ SIGNOFF_FLAGS ?=
 # two sign-off runs ran out of the machine's 47 GB (run make-signoff-1). The
 # sign-off runs then go in two lanes, each run started only when the other
 # lane's run has left its high-memory phase (scripts/signoff_lanes.sh), and
-# the own scripts of both pairs follow side by side.
+# the own scripts of both pairs follow side by side. The report of the soft
+# reset's paths on all four layouts comes last, and the whole fails while it
+# fails.
 SIGNOFF_LANES = "rochefort rochefort-eco1" "rochefort-compact rochefort-eco2"
 
 signoff:
@@ -160,6 +162,8 @@ signoff:
 	wait $$release || status=1; \
 	wait $$compact || status=1; \
 	cat $(BUILD)/make-checks-release.log $(BUILD)/make-checks-compact.log; \
+	$(MAKE) --no-print-directory soft-reset-paths > $(BUILD)/make-soft-reset.log 2>&1 || status=1; \
+	cat $(BUILD)/make-soft-reset.log; \
 	exit $$status
 
 .PHONY: release-signoff release-checks

@@ -744,11 +744,15 @@ in release 1.0.
 9. Release records
 ==================
 
-Each release was signed off by a whole run of the sign-off command and then
-passed the command's release bars. The bars allow nothing open, compare the
-run's figures with the recorded ones and, for a design of over 10,000 cells,
-leave the kit's extra DRC rules out, which the whole run covers. The verdicts
-are listed below, and every run has a run record of its own.
+Each release passed a whole run of the sign-off command and then the
+command's release bars. The bars allow nothing open, compare the run's
+figures with the recorded ones and, for a design of over 10,000 cells, leave
+the kit's extra DRC rules out, which the whole run covers. The verdicts are
+listed below, and every run has a run record of its own. Releases 1.0 and 1.1
+are signed off. Releases 2.0 and 2.1 are not signed off at the setup target:
+the command does not time the soft reset's paths through the datapath
+registers' clear arcs, and these miss setup at the slow corner (section
+9.4).
 
 =======  ============  =======  ==================  ===========  =========  ==================
 Release  Sign-off run  Commit   Verdict             Release run  Tree       Verdict
@@ -810,7 +814,8 @@ committed files and runs the sign-off command's whole run on each design,
 followed by the project's own scripts. These are four-state on the RTL and
 on the routed netlist, scan shift through every chain of the routed netlist,
 the floorplan check, the current density check, the view checks and the
-layout figures, each with its fault run where it has one. ECO 1 adds the
+layout figures, each with its fault run where it has one, and last the report
+of the soft reset's paths on all four layouts. ECO 1 adds the
 unit testbench of the clip counts, and the routed netlists of ECO 1 and of
 the derivative are checked for equivalence with the patched RTL.
 
@@ -843,8 +848,11 @@ about 75 minutes, longer than the others, since its bench took 72 s.
 
 The report of the soft reset's paths through the datapath registers' clear
 arcs on all four layouts (``make soft-reset-paths``, the specification,
-section 8.1) is left out of ``make signoff``, because it fails on releases
-2.0 and 2.1 while their misses are open.
+section 8.1) runs in ``make signoff`` after the other own scripts, and
+``make signoff`` fails while it fails. It fails on releases 2.0 and 2.1,
+whose least setup slacks at the slow corner are −0.824 ns and −1.459 ns (runs
+soft-reset-1 and soft-reset-2), and the miss stands in ``signoff/pending`` under
+``soft-reset-paths``. Releases 1.0 and 1.1 meet every path.
 
 
 9.5 Release 2.1

@@ -359,10 +359,10 @@ shows only as a count in ``ITERATIONS_DONE``. It is set as follows:
   clears and which stops at 3, so it does not wrap with ``HOP_COUNT``.
 * With ``ITERATIONS`` set to 0 to 7 the bit is therefore set at every hop start
   from the end of hop 1 on. With ``ITERATIONS`` at NMAX it is never set in
-  steady operation, before or after a soft reset, because every hop then
-  completes at least eight iterations. The value that counts is the one that
-  the hop's load pass took (section 10), so a write of ``ITERATIONS`` shows
-  in the bit at the second hop start after it.
+  steady operation, since every hop then completes at least eight
+  iterations, except in the cycle in which a soft reset asserts (below). The
+  value that counts is the one that the hop's load pass took (section 10), so
+  a write of ``ITERATIONS`` shows in the bit at the second hop start after it.
 * A write of 1 to bit 4 clears it. A set in the cycle of a clearing write wins,
   as for the other bits, so no short hop is lost. Writing 0 has no effect.
 * The cycle in which a soft reset asserts can also set the bit without a short
