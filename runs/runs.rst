@@ -45,6 +45,7 @@ frame-end-1   SPI frame end, 79352c3          +0.649       0.0         +0.069   
 release-5     release bars of 2.1, 79352c3    +0.649       0.0         +0.069      0          0            84,144   ``release-5.rst``
 soft-reset-1  soft reset paths, 9ae3d7d       see record   n/a         see record  n/a        n/a          n/a      ``soft-reset-1.rst``
 release-6     release bars of 2.1, 4697b04    +0.649       0.0         +0.069      0          0            84,144   ``release-6.rst``
+soft-reset-2  soft reset paths, c25375f       see record   n/a         see record  n/a        n/a          n/a      ``soft-reset-2.rst``
 ============  ==============================  ===========  ==========  ==========  =========  ===========  =======  =================
 
 (1) Only the output bus, timed against the ideal forwarded clock; every
