@@ -744,7 +744,7 @@ in release 1.0.
 9. Release records
 ==================
 
-Each release passed a whole run of the sign-off command and then the
+Each release had a whole run of the sign-off command and then passed the
 command's release bars. The bars allow nothing open, compare the run's
 figures with the recorded ones and, for a design of over 10,000 cells, leave
 the kit's extra DRC rules out, which the whole run covers. The verdicts are
